@@ -1,0 +1,224 @@
+Giau-PACD interface
+===================
+
+You connect Giau-PACD to a demapper through an AXI4-Stream ingress, to a MAC
+buffer through an AXI4-Stream egress, and to the fabric through an AHB-Lite
+slave. This page gives everything that is seen at the ports and in the
+registers, and the outcome wherever two requests can meet on one register or
+resource. The decoding rule itself is in :doc:`specification`.
+
+Ports
+-----
+
+==================  =====  ======  =========  =====================================
+Port                Dir    Width   Clock      Function
+==================  =====  ======  =========  =====================================
+core_clk            in     1                  core clock, 1.1 GHz
+core_rst_n          in     1       async      core domain reset, active low
+fab_clk             in     1                  fabric clock, 400 MHz
+fab_rst_n           in     1       async      fabric domain reset, active low
+s_axis_tdata        in     32      core_clk   four LLRs a beat
+s_axis_tvalid       in     1       core_clk
+s_axis_tready       out    1       core_clk
+s_axis_tlast        in     1       core_clk   marks beat 63
+m_axis_tdata        out    32      core_clk   32 information bits a word
+m_axis_tvalid       out    1       core_clk
+m_axis_tready       in     1       core_clk
+m_axis_tlast        out    1       core_clk   marks the last word
+ahb_hsel            in     1       fab_clk
+ahb_haddr           in     12      fab_clk
+ahb_htrans          in     2       fab_clk
+ahb_hwrite          in     1       fab_clk
+ahb_hsize           in     3       fab_clk
+ahb_hwdata          in     32      fab_clk
+ahb_hready          in     1       fab_clk
+ahb_hreadyout       out    1       fab_clk
+ahb_hrdata          out    32      fab_clk
+ahb_hresp           out    1       fab_clk
+scan_en             in     1                  scan shift enable
+scan_in             in     32                 scan chain inputs
+scan_out            out    32                 scan chain outputs
+==================  =====  ======  =========  =====================================
+
+Every output is driven by a register, and every stream input is registered
+at the boundary behind a two-entry skid buffer.
+
+Ingress stream
+--------------
+
+Beat ``b`` (0 to 63) of a codeword carries the channel LLRs ``4b`` to
+``4b + 3`` as 6-bit two's-complement numbers in ``s_axis_tdata[23:0]``, LLR
+``4b + n`` in bits ``6n + 5`` to ``6n``. Bits 31 to 24 are ignored. A value of
+-32 is taken as -31.
+
+``s_axis_tlast`` must be high on beat 63 and low on every other beat. A
+``tlast`` on an earlier beat, or a beat 63 without ``tlast``, is a framing
+error. The codeword is then dropped, FRAME_ERRORS counts one, and the next
+beat starts a new codeword.
+
+The ingress holds two codewords in its ping-pong buffers. ``s_axis_tready``
+is low while both are full and while the core is in reset. While ENABLE is 0
+the ingress accepts no first beat of a codeword, but a codeword that has
+started is accepted to its end.
+
+Egress stream
+-------------
+
+For each codeword the egress sends ``max(1, ceil(K / 32))`` words, with
+``m_axis_tlast`` on the last. Information bit ``n`` of the codeword (the
+``n``-th information position in increasing order) is bit ``n mod 32`` of
+word ``n div 32``. Bits above the last information bit are zero, so a mask
+with ``K = 0`` gives one zero word. Codewords leave in the order they arrived,
+and a dropped codeword gives no output.
+
+``m_axis_tvalid`` is held with its data until ``m_axis_tready`` accepts it,
+except that a core reset drops it.
+
+Throughput
+----------
+
+With both streams always ready, the decoder delivers one codeword every
+1,054 ``core_clk`` cycles at ``SURV = 2``. The first codeword's output starts
+about 1,900 cycles after its last input beat.
+
+Registers
+---------
+
+The AHB-Lite slave answers 32-bit transfers (``ahb_hsize = 2``) with zero
+wait states. Any other size is answered with a two-cycle ERROR response and
+has no effect. Offsets are byte addresses in ``ahb_haddr``; bits 1 and 0 are
+ignored. An offset not listed reads as zero and ignores writes, with an OKAY
+response.
+
+=======  ==============  ======  ===========  ================================
+Offset   Name            Access  Reset        Content
+=======  ==============  ======  ===========  ================================
+0x000    ID              RO      0x50414344   block identifier
+0x004    CTRL            RW      0            see below
+0x008    STATUS          RO      0            see below
+0x00C    CONFIG          RO      SURV         bits 1:0 SURV, bits 15:8 the
+                                              number of scan chains
+0x010    CODEWORDS       RO      0            snapshot: codewords whose last
+                                              egress word was accepted
+0x014    FRAME_ERRORS    RO      0            snapshot: codewords dropped for
+                                              framing
+0x018    PARITY_ERRORS   RO      0            snapshot: ingress words read
+                                              back with a parity mismatch
+0x020 +  MASK0 to MASK7  RW      0            rate-profile mask, bit ``b`` of
+4n                                            MASKn is position ``32n + b``,
+                                              1 for information
+=======  ==============  ======  ===========  ================================
+
+CTRL fields:
+
+=====  ========  ======  ===============================================
+Bit    Name      Access  Function
+=====  ========  ======  ===============================================
+0      ENABLE    RW      1 lets the ingress start codewords
+1      COMMIT    W1      copy MASK0 to MASK7 into the core's staged mask
+2      CLEAR     W1      clear the three event counters
+3      SNAP      W1      take a snapshot of the event counters
+=====  ========  ======  ===============================================
+
+Bits 3 to 1 read as zero, and writing 0 to them does nothing.
+
+STATUS fields:
+
+=====  ============  ===================================================
+Bit    Name          Meaning
+=====  ============  ===================================================
+0      COMMIT_BUSY   a commit is queued or its handshake is in progress
+1      CLEAR_BUSY    a clear is queued or in progress
+2      SNAP_BUSY     a snapshot is queued or in progress
+3      CORE_RESET    the core domain is in reset, as seen in fab_clk
+=====  ============  ===================================================
+
+Commit, clear and snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three requests runs a four-phase handshake into the core and is
+acknowledged on the bus at once. A request while the same kind is busy is
+queued, one deep, and a second one while one is queued is merged with it.
+
+* COMMIT samples MASK0 to MASK7 into the handshake payload when its handshake
+  starts, so a mask write before that moment is included and one after it is
+  not. The core copies the payload into its staged mask when it sees the
+  request. The staged mask is bound to the next codeword whose first beat is
+  accepted after that, and to every later one until the next commit.
+* CLEAR sets the three core counters to zero when the core sees the request.
+  An event in the same core cycle as the clear is lost.
+* SNAP copies the three core counters into the payload when the core sees the
+  request. CODEWORDS, FRAME_ERRORS and PARITY_ERRORS take the payload when
+  the acknowledge reaches fab_clk, and SNAP_BUSY falls once the handshake is
+  complete. A read of the counters always returns one consistent snapshot.
+
+The counters count modulo 2^32. After a CLEAR followed by a SNAP with no event
+in between, the three counters read zero.
+
+Resets
+------
+
+Each reset pin is asynchronous and is synchronized into its domain by two
+flops. Both clocks must run while either reset is active.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` and ``m_axis_tvalid`` fall at most three ``core_clk`` edges
+after ``core_rst_n`` falls, and stay low until the core logic has left reset.
+Beats accepted before they fall are discarded with every codeword in the
+ingress buffers, the decoder, the traceback and the egress. The core's staged
+mask returns to all frozen (zero), and the core counters to zero. After
+``core_rst_n`` rises the ingress accepts a beat from the fourth ``core_clk``
+edge on, as the first beat of a new codeword.
+
+The fab_clk domain keeps running. Its registers keep their values, and a
+commit, clear or snapshot in progress completes once the core leaves reset.
+STATUS.CORE_RESET shows the core reset. You must commit the mask again after
+a core reset before the decoder can use it.
+
+Fab reset alone
+~~~~~~~~~~~~~~~
+
+The AHB registers return to their reset values and the queued requests are
+dropped. A handshake already in progress is withdrawn: the core sees the
+request fall, finishes its side, and the payload stays stable because its
+register has no reset. The core keeps decoding with its staged mask.
+
+The slave captures an address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ or
+SEQ, ``ahb_hready`` high) even while the fab domain is in reset, in flops
+without reset. The data phase of such a transfer is held with
+``ahb_hreadyout`` low until the domain leaves reset, and is then answered
+with an ERROR response and has no effect. While no transfer is pending,
+``ahb_hreadyout`` is high, in reset too.
+
+Power-up
+~~~~~~~~
+
+At power-up both resets are active. The capture flops are cleared while both
+domains are in reset, as seen in fab_clk, so a random power-up value never
+becomes a transfer. A transfer captured while only fab_rst_n is active is
+kept and answered as above.
+
+Requests that meet
+------------------
+
+=====================================  =============================================
+Case                                   Outcome
+=====================================  =============================================
+MASKn write while a commit is queued   included in that commit
+MASKn write while a commit handshake   not included; commit again
+is in progress
+COMMIT while a commit is busy          queued, samples MASKn when it starts
+Commit completes in the cycle of a     the first beat binds the staged mask as it
+first beat                             was before that edge
+CLEAR and a counted event in one       the counter reads zero
+core cycle
+SNAP while a CLEAR is busy             independent handshakes; the snapshot holds
+                                       the counters before or after the clear
+Read of STATUS during any handshake    the current busy bits
+Core reset during a commit handshake   the commit completes after the reset
+Fab reset during a commit handshake    the commit is withdrawn; the staged mask
+                                       keeps its old value or takes the whole new
+                                       one, never a mix
+=====================================  =============================================

@@ -1,0 +1,499 @@
+Giau-PACD specification
+=======================
+
+Giau-PACD decodes 256-bit polarization-adjusted convolutional (PAC) codes by a
+list-Viterbi search over the 16-state trellis of the convolutional precoder.
+Each trellis state keeps ``SURV`` survivor paths, and every path carries its
+own successive-cancellation (SC) decoder state for the polar transform. The
+block is one flat ASAP7 macro, ``giau_pacd``, clocked at 1.1 GHz
+(``core_clk``, 0.909 ns) with a 400 MHz control clock (``fab_clk``). It
+sustains one codeword per 1,200 core cycles and holds 12 SRAMs.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The ports and registers seen
+by software and by neighbouring blocks are given in :doc:`interface`.
+
+Code and decoding rule
+----------------------
+
+A codeword carries 256 channel LLRs ``L(0)`` to ``L(255)``, one per code bit
+``x(j)``. A positive LLR favours bit 0. The rate-profile mask marks every
+position ``i`` (0 to 255) as frozen (0) or information (1). ``K`` is the
+number of ones in the mask.
+
+========================  =====================================================
+Item                      Value
+========================  =====================================================
+Precoder                  memory 4, ``c = 1 + D + D^2 + D^4``, so
+                          ``v(i) = u(i) xor u(i-1) xor u(i-2) xor u(i-4)``,
+                          with ``u(i) = 0`` for ``i < 0``
+Polar transform           ``x = v F^(x8)``, ``F = [[1,0],[1,1]]``, natural
+                          index order, no bit reversal
+Trellis state after i     ``s = 8 u(i) + 4 u(i-1) + 2 u(i-2) + u(i-3)``
+Paths                     ``NPATH = 16 SURV``, path ``p = SURV s + slot``
+Size parameter            ``SURV``, survivors per state, 1 or 2, default 2
+Path metric               10 bits, modulo 1024, lower is better
+LLR range                 -31 to +31 everywhere in the decoder
+========================  =====================================================
+
+Bit step
+~~~~~~~~
+
+Step ``i`` extends every path by ``u(i)``. For a next state ``n`` the
+candidates are indexed ``c = SURV b + t`` with ``b`` in {0, 1} and ``t`` in
+0 to ``SURV - 1``. Candidate ``c`` comes from parent state
+``q = 2 (n mod 8) + b`` and parent path ``SURV q + t``. Its bits are
+``u(i) = n div 8`` and
+
+.. code-block:: none
+
+   v = u(i) xor q[3] xor q[2] xor q[0]
+
+where ``q[k]`` is bit ``k`` of ``q``. The candidate's metric is the parent's
+metric plus a penalty, modulo 1024. The penalty is ``|lambda|`` when the hard
+decision of the parent's bit LLR ``lambda`` (1 for ``lambda < 0``) differs
+from ``v``, and 0 otherwise. A candidate is valid when its parent path is
+valid and, at a frozen position, ``u(i) = 0``. Next states 8 to 15 therefore
+receive no valid candidate at a frozen step.
+
+Candidate ``a`` is better than candidate ``b`` when both are valid and
+``(Ma - Mb) mod 1024`` is 512 or more, or when ``a`` is valid and ``b`` is not.
+Equal metrics are a tie. The best candidate (one that no other candidate is
+better than, ties to the lower index) becomes slot 0 of the next state, and
+with ``SURV = 2`` the best of the remaining three becomes slot 1, ties again to
+the lower index. A slot is valid when its candidate is valid. The choice
+recorded for a path is the index of the candidate it took, 1 bit for
+``SURV = 1`` and 2 bits for ``SURV = 2``.
+
+The spread guard then invalidates slot 1 of a state when its metric trails
+slot 0 of the same state by more than 320, that is when
+``(M1 - M0) mod 1024 > 320``.
+
+Before step 0 only path 0 is valid, with metric 0. After step 255 the result
+path is the valid path with the lowest metric under the modulo compare, ties
+to the lowest path index. Its ``u(i)`` at the information positions, in
+increasing ``i``, is the decoded message.
+
+Metric spread bound
+~~~~~~~~~~~~~~~~~~~
+
+The modulo compare is exact while every two valid metrics that are compared
+differ by at most 511. Let ``m`` be the lowest valid metric after step
+``i - 4``. Its path is slot 0 of its state, which the guard never
+invalidates.
+
+1. Every penalty lies in 0 to 31, since every LLR lies in -31 to +31, so
+   every valid metric after step ``i`` is at least ``m``.
+2. Four steps shift the whole state register. Frozen positions force the same
+   zero bits on every path, so every state that holds a valid path after step
+   ``i`` can also be reached from the path of ``m``. Slot 0 of each state on
+   the way is at least as good as that extension, so slot 0 of every
+   populated state after step ``i`` lies in ``m`` to ``m + 4 x 31``.
+3. After the guard, slot 1 trails slot 0 of its state by at most 320.
+
+Two candidates at one next state come from slots of at most two parent states
+and add penalties of 0 to 31, so they differ by at most
+``124 + 320 + 31 = 475``. The result search compares paths that differ by at
+most ``124 + 320 = 444``. Both lie below 512 by induction over the steps,
+which also keeps every earlier compare exact. Without the guard two survivors
+of state 0 drift apart by up to 31 per step through a long frozen run, and the
+compare wraps. The reference model keeps exact metrics beside the modulo ones
+and asserts, at every compare of every test, that the two agree and that the
+spread is at most 475.
+
+Successive-cancellation arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path computes the LLR ``lambda(i)`` of ``v(i)`` by SC decoding of the
+polar transform, from the channel LLRs and its own earlier ``v`` bits. A node
+of the SC tree with ``2S`` LLRs ``P(0..2S-1)`` gives its children ``S`` LLRs
+each:
+
+.. code-block:: none
+
+   f(a, b)    = sign(a) sign(b) min(|a|, |b|)         left child
+   g(a, b, s) = sat(b + a) when s = 0, sat(b - a) when s = 1
+   left(j)    = f(P(j), P(j+S))
+   right(j)   = g(P(j), P(j+S), beta(j))
+
+``sign(x)`` is -1 for ``x < 0`` and +1 otherwise. ``sat`` clips to -31 and
++31, so no lane ever produces -32. ``beta`` is the partial-sum vector of the
+left child, the polar transform of its ``S`` decided ``v`` bits. The partial
+sums of a node follow from its children's as
+``beta = [beta_left xor beta_right, beta_right]``. The root is the 256 channel
+LLRs, and the leaves, in increasing index, are ``lambda(0)`` to
+``lambda(255)``.
+
+A stage is named by the size of the nodes that it produces. Stage 128 reads
+the channel LLRs, stages 64, 32 and 16 are computed by the tree engine, and
+stages 8, 4, 2 and 1 by the leaf units.
+
+Frame-error rate
+~~~~~~~~~~~~~~~~
+
+The reference model also holds a floating-point SC list decoder of the same
+code, with the same list size, for comparing frame-error rates. The figures
+below come from ``python3 -m model.fer`` with 2,000 frames a point, a random
+mask of ``K = 128`` chosen by the Bhattacharyya bound at 2 dB, BPSK over AWGN
+and channel LLRs quantized with a step of 0.5. They are simulation results of
+the model, not measurements of the RTL.
+
+.. include:: fer_table.rst
+
+Decoding schedule
+-----------------
+
+A codeword is decoded in 16 blocks of 16 bits. Block ``k`` holds the bits
+``16k`` to ``16k + 15``. Before each block the tree engine computes the
+stage-16 LLRs of every path (the tree phase), and then the leaf units and the
+trellis unit decide the 16 bits (the leaf phase).
+
+Tree phase
+~~~~~~~~~~
+
+The tree phase of block ``k`` runs these calls in order. Each call processes
+every path.
+
+==================  ============================================
+Block ``k``         Calls
+==================  ============================================
+0                   f128, f64, f32, f16
+odd                 g16
+2, 6, 10, 14        g32, f16
+4, 12               g64, f32, f16
+8                   g128, f64, f32, f16
+==================  ============================================
+
+f128 is computed once, for path 0, and every path's stage-128 pointer is set
+to it, because all paths share the channel LLRs while only path 0 is valid.
+
+=============  ====================  =======================================
+Call           Issue cycles          Paths per issue cycle
+=============  ====================  =======================================
+f128           2                     one (path 0, 64 LLRs a cycle)
+g128           2 NPATH               one path in two cycles
+f64, g64       NPATH                 one
+f32, g32       NPATH                 one (32 of the 64 lanes)
+f16, g16       NPATH / 4             four
+=============  ====================  =======================================
+
+After the last issue of a call the engine waits three cycles for its pipeline
+to drain before the next call, so that no bank is read and written in one
+cycle and every read sees the previous call's writes.
+
+Leaf phase
+~~~~~~~~~~
+
+The leaf phase of a block is this fixed sequence of 22 cycles. ``STEP j``
+decides bit ``16k + j``.
+
+.. code-block:: none
+
+   F8  F4C  STEP 0..3   G4C  STEP 4..7
+   G8  F4C  STEP 8..11  G4C  STEP 12..15
+
+======  ==============================================================
+Op      Effect in every leaf unit
+======  ==============================================================
+F8      ``L8 = f`` of the halves of ``L16``
+G8      ``L8 = g`` of the halves of ``L16``, with the partial sums of
+        bits 0 to 7 of the block
+F4C     ``L4 = f(L8)``, then ``L2 = f(L4)``, then ``lambda = f(L2)``, in
+        one cycle
+G4C     ``L4 = g(L8)`` with the partial sums of the four bits just
+        decided, then ``L2 = f(L4)`` and ``lambda = f(L2)``
+STEP j  the trellis unit decides the bit, and every path takes the leaf
+        state of its parent
+======  ==============================================================
+
+In a step the leaf unit does not wait for the choice. It computes its own next
+state for ``v = 0`` and for ``v = 1`` during the step, and each child takes the
+one of its parent that matches its own ``v``. With ``j`` the bit index within
+its group of eight, the next state is:
+
+=========  ===============================================================
+``j``      Computed for both values of ``v(i)``
+=========  ===============================================================
+0, 2, 4,   ``lambda(i+1) = g(L2(0), L2(1), v(i))``
+6
+1, 5       ``L2 = g(L4 halves)`` with partial sums
+           ``(v(i-1) xor v(i), v(i))``, then ``lambda(i+1) = f(L2)``
+3, 7       nothing; a G4C or G8 cycle, or the next tree phase, follows
+=========  ===============================================================
+
+The leaf units hold ``lambda`` as two penalties, for ``v = 0`` and
+``v = 1``, so that the metric loop starts from flops.
+
+Cycles per codeword
+~~~~~~~~~~~~~~~~~~~
+
+For ``SURV = 2`` (``NPATH = 32``):
+
+==========================================  =======
+Phase                                       Cycles
+==========================================  =======
+f128 and g128 issue                         66
+stage 64, four calls                        128
+stage 32, eight calls                       256
+stage 16, sixteen calls                     128
+pipeline drain, 30 calls of 3               90
+leaf phases, 16 blocks of 22                352
+start, best-path search and hand-over       34
+total                                       1,054
+==========================================  =======
+
+The schedule has no data-dependent stall inside a codeword, so every
+codeword takes the same number of cycles. The bank map below removes every
+bank-read clash by construction, so the worst case equals the typical case.
+With ``SURV = 1`` the calls take half as long and a codeword takes 766
+cycles.
+Decoding of the next codeword starts as soon as its LLRs are in the channel
+register and the traceback of the codeword two back has released its
+decision SRAM, so back-to-back codewords leave one every 1,054 cycles against
+the 1,200 allowed.
+
+Memories
+--------
+
+Banks
+~~~~~
+
+The eight banks are ``fakeram7_64x256`` SRAMs, 64 words of 256 bits, one
+access per cycle each. A word of LLRs holds 32 LLRs in bits 191 to 0, LLR
+``n`` in bits ``6n + 5`` to ``6n``, and zeros above.
+
+=======  =========  ===================================================
+Bank     Rows       Content
+=======  =========  ===================================================
+0 to 3   0 to 31    stage 128, slot ``r``: bank ``w`` holds LLRs
+                    ``32w`` to ``32w + 31``
+0 to 3   32 to 63   stage 32, slot ``r - 32``, the same word in all four
+                    banks
+4, 5     0 to 31    stage 64, slot ``r``: bank 4 holds LLRs 0 to 31,
+                    bank 5 LLRs 32 to 63
+6        0 to 3     partial sums B, eight slots of 32 bits a row, slot
+                    ``8r + n`` in bits ``32n + 31`` to ``32n``
+7        0 to 7     partial sums C, four slots of 64 bits a row, slot
+                    ``4r + n`` in bits ``64n + 63`` to ``64n``
+=======  =========  ===================================================
+
+Every path writes only its own slot. It reads the slot that its pointer for
+that stage names, and a bit step copies the parent's pointers to the child,
+so a survivor copy moves pointers only. A call at stage ``S`` rewrites the
+stage-``S`` slots of all paths at once, after the last read of the old ones,
+so no slot is overwritten while a pointer still needs it.
+
+The stage-16 calls serve four paths a cycle, and four paths can point to four
+different stage-32 slots. The stage-32 word is therefore written to all four
+of banks 0 to 3, and lane group ``k`` always reads bank ``k``. The cost is
+that a stage-32 call writes one path a cycle, not two.
+
+Partial sums
+~~~~~~~~~~~~
+
+The g calls need the partial sums of the left sibling. With ``w`` the 16
+decided bits of the current block in a leaf unit and ``T`` the polar
+transform:
+
+============================  ==============================================
+Saved                         Where and when
+============================  ==============================================
+A, 16 bits, ``T`` of the      leaf unit flops, at the load of every odd
+previous even block           block
+B, 32 bits                    bank 6, written during every g32 call
+C, 64 bits                    bank 7, written during the g64 call of block 4
+============================  ==============================================
+
+The calls use ``beta16 = T(w)``, ``beta32 = [A xor beta16, beta16]``,
+``beta64 = [B xor beta32, beta32]`` and
+``beta128 = [C xor beta64, beta64]``, with B and C read through the path's
+pointers.
+
+Pointers
+~~~~~~~~
+
+Each path has five 5-bit pointers: stage 128, stage 64, stage 32, B and C.
+At reset and at the start of a codeword each points to its own path.
+
+Other memories
+~~~~~~~~~~~~~~
+
+=================  =====  =====================================================
+SRAM               Count  Use
+=================  =====  =====================================================
+fakeram7_64x28     2      ingress ping-pong, one word a beat: four LLRs in bits
+                          23 to 0 and an even parity bit for each LLR in bits
+                          27 to 24
+fakeram_256x64     2      decision storage, alternating by codeword; word ``i``
+                          holds the choices of step ``i``, path ``p`` in bits
+                          ``SURV p + SURV - 1`` to ``SURV p``
+=================  =====  =====================================================
+
+Units
+-----
+
+================  ==========================================================
+Module            Content
+================  ==========================================================
+giau_pacd         top level
+pacd_ingress      saturation, framing, parity, ping-pong writes, readout to
+                  the channel register, one mask a buffer
+pacd_channel      256 x 6-bit channel register, loaded 4 LLRs a cycle
+pacd_tree         64 lanes, lane input and output registers, partial sums
+pacd_banks        eight bank SRAMs, the pointers and their copy
+pacd_leaf         one per path: stage 16 to 1 LLRs, penalties, block bits,
+                  partial sums A, eight lanes
+pacd_trellis      metrics, valid bits, compare and pick, choices, best path
+pacd_decisions    two decision SRAMs
+pacd_traceback    backward walk, bit buffer, egress stream
+pacd_control      codeword schedule, call and leaf op sequence, clock-gate
+                  enables
+pacd_ahb          AHB-Lite registers in the fab_clk domain
+pacd_cdc          synchronizers and handshakes between the domains
+================  ==========================================================
+
+Wrappers hold every SRAM (``pacd_sram_64x28``, ``pacd_sram_64x256``,
+``pacd_sram_256x64``), every instantiated clock gate (``pacd_clock_gate``) and
+every synchronizer (``pacd_sync``).
+
+Metric loop
+~~~~~~~~~~~
+
+The update of the path metrics in a bit step is the design's only single-cycle
+loop. It runs from the penalty flops of the leaf units and the metric flops,
+through the metric add, the modulo compare of each state's candidates and the
+ordered pick, to the choice of every child. The choice selects, through one
+4-to-1 multiplexer level, the child's metric, valid bit, leaf state and
+pointers, and nothing between the choice and those flops computes. It cannot
+be pipelined or made multicycle, because step ``i + 1`` starts from the
+choices of step ``i``.
+
+Tree engine pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+==========  ===================================================
+Cycle       Action
+==========  ===================================================
+issue       pointers give the bank rows, the banks take the read
+1           bank read data and channel LLRs enter the lane input
+            register, partial sums enter the lane partial-sum
+            register
+2           the lanes compute into the lane output register
+3           the output is written to banks, or to the leaf units
+==========  ===================================================
+
+A fakeram7_64x256 read takes 218 ps at its typical view and 240 ps with the
+10% derate, so every bank access is registered on both sides.
+
+Traceback and egress
+~~~~~~~~~~~~~~~~~~~~
+
+After step 255 the trellis unit scans the paths in order for the result path
+and hands it, the decision SRAM and the codeword's mask to the traceback
+unit. The traceback reads the decision words from 255 down to 0, two cycles a
+step, and writes ``u(i) = bit 3 of the state`` into a 256-bit buffer. The
+egress then walks ``i`` from 0 to 255, one position a cycle, and packs the
+information bits into 32-bit words. A decision SRAM is released when its
+traceback ends, and the bit buffer when its last egress word is accepted.
+
+Mask binding
+~~~~~~~~~~~~
+
+A mask commit from software lands in the core's staged mask. The ingress
+binds the staged mask to a codeword when it accepts the codeword's first
+beat, and the mask then travels with the codeword: ingress buffer, channel
+register, decoder, traceback and egress each hold the mask of the codeword
+they work on. A commit therefore never changes a codeword that has already
+started to arrive.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ============  ===========  =================
+Clock      Port        func period   shift period uncertainty
+                                                  (hold, setup)
+=========  ==========  ============  ===========  =================
+core_clk   core_clk    0.909 ns      10 ns        8 ps, 27 ps
+fab_clk    fab_clk     2.5 ns        10 ns        8 ps, 75 ps
+=========  ==========  ============  ===========  =================
+
+The clocks are asynchronous to each other. Each domain has an active-low
+reset pin that enters the domain through a two-flop synchronizer. Every flop
+is a rising-edge scan flop with a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous reset. Both clocks must run during reset.
+
+The synchronized reset closes the domain's port registers first. The logic
+behind them is held in reset from one cycle later, and the ports reopen only
+after that logic has left reset. No reset pin gates a port directly, so a
+reset pin that falls near a clock edge never makes a port output glitch
+inside a neighbour's setup window.
+
+Only three kinds of signal cross between the domains:
+
+* control levels (ENABLE) through two-flop synchronizers;
+* four-phase request and acknowledge handshakes (mask commit, counter
+  clear, status snapshot), whose payload is held in a register without
+  reset that is loaded only while request and acknowledge are both low;
+* the synchronized reset of each domain, into the other, for the AHB capture
+  rule in :doc:`interface`.
+
+Every crossing is bounded by ``set_max_delay`` of 0.909 ns with
+``-ignore_clock_latency`` and a hold false path. No scan chain crosses a
+domain.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is an ``SDFH`` rising-edge scan flop (``SDFL`` captures on the
+falling edge and is never used). The chains hold at most 540 flops each,
+against the limit of 600, and belong to one clock domain each. No chain ends
+on a synchronizer's first stage. The 32 ``scan_in`` and ``scan_out`` ports
+stand in the RTL, with ``scan_out`` driven low until the chains are stitched
+after placement. Every clock gate is an ``ICG`` cell whose test enable is
+``scan_en``.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long side horizontal, whose core holds
+the synthesized cells with scan and the 12 macros at 63% utilization. The
+plan's estimate was about 10,700 um2 of cells and 14,030 um2 of macros, a core
+of about 250 x 157 um. The figures are replaced by those of the frozen
+netlist at RTL freeze.
+
+=================  ===============  =====  ========================================
+Macro              Size (um)        Count  Place
+=================  ===============  =====  ========================================
+fakeram7_64x256    33.25 x 46.8     8      banks 0 to 3 along the north edge,
+                                           4 to 7 along the south edge
+fakeram_256x64     16.72 x 42.0     2      east end of the north and south rows
+fakeram7_64x28     14.63 x 6.0      2      west edge, middle
+=================  ===============  =====  ========================================
+
+Every macro has its pins on one side edge on M4, so each faces its logic with
+that edge. Each bank row holds two facing pairs, a mirrored bank, a channel
+for its share of the tree lanes and an unmirrored bank. The south row leaves
+a gap at its centre for the clock entry and the AHB slave. The middle band
+holds the leaf units as an array around the trellis unit, so that the
+survivor selects and leaf copies span at most about 100 um. Ingress and the
+channel register sit at the west end of the band, traceback and egress at the
+east end.
+
+======  ==========================================================
+Edge    Pins
+======  ==========================================================
+west    ``s_axis_*``
+east    ``m_axis_*``
+south   ``ahb_*``, ``core_clk``, ``fab_clk``, ``core_rst_n``,
+        ``fab_rst_n``, ``scan_*``
+======  ==========================================================
+
+Signals use M1 to M7. The supply grid uses M1 rails, M5 and M6 straps, and M8
+and M9 straps that are the block's supply pins. The static IR drop is judged
+at SS with 1.5 mW per 64x256, 0.8 mW per 256x64 and 0.3 mW per 64x28 macro,
+fed at points of a 50 um bump grid for each rail.
+
+The core clock enters at the south centre. The SRAM clock pins are taken off
+the tree before clock tree synthesis and joined to the register tree after,
+so that insertion delay (at most 380 ps) and skew (at most 60 ps) hold across
+flops and SRAM clock pins at SS and FF.
