@@ -1,0 +1,7 @@
+# Tool commands of the flow
+
+# Synthesis with gatesyn; the script reads DESIGN_NAME, RTL_LIST, SDC_FUNC, PLATFORM_DIR, SYNTH_DIR and THREADS
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Layout stages with laypnr, which runs OpenROAD's commands
+LAYOUT_RUN = laypnr -exit
