@@ -1,0 +1,175 @@
+# Floorplan of giau_pacd
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/scan.tcl
+set build $::env(BUILD_DIR)
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# Sum the cells as they will be after the scan swap, and the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size a 1.6:1 die whose core holds cells and macros at 63%: solve (1.6 h - 2 m) (h - 2 m) = core for
+# the die height h with a margin m
+set utilization 0.63
+set aspect 1.6
+set margin 2.16
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {(5.2 * $margin + sqrt(27.04 * $margin * $margin - 6.4 * (4 * $margin * $margin - $core_target))) / 3.2}]
+
+# Snap the core to 8 rows in height, which keeps the M4 and M5 tracks on the macro edges, and to 0.432 um in width
+set row_step 2.16
+set column_step 0.432
+set core_height [expr {ceil(($die_height - 2 * $margin) / $row_step) * $row_step}]
+set core_width [expr {ceil(($aspect * $die_height - 2 * $margin) / $column_step) * $column_step}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% used" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Find the SRAMs by master, in the order of their instance names
+proc macros_of {master_name count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "floorplan: [llength $found] $master_name instances, expected $count"
+    }
+    return [lsort -dictionary $found]
+}
+set banks [macros_of fakeram7_64x256 8]
+set decisions [macros_of fakeram_256x64 2]
+set ingress [macros_of fakeram7_64x28 2]
+
+# Snap a coordinate down to the column grid
+proc column {x} {
+    expr {floor($x / 0.432 + 1e-6) * 0.432}
+}
+
+# Row plan, west to east: a pair of banks facing over its lane channel, a gap near the die centre
+# for the clock entry, the AHB slave and the south pins, a second pair, then the decision SRAM with
+# its pins toward the trellis
+set halo 2.16
+set bank_width 33.25
+set bank_height 46.8
+set decision_width 16.72
+set decision_height 42.0
+set channel 19.872
+set decision_gap 10.8
+set centre_gap 30.0
+set pair_width [expr {2 * $bank_width + $channel}]
+set decision_x [column [expr {$core_right - $decision_width}]]
+set east_pair_x [column [expr {$decision_x - $decision_gap - $pair_width}]]
+set centre [expr {$die_width / 2}]
+
+# Centre the gap on the die where the core is wide enough, else widen it westward
+set west_pair_x [column [expr {min(2 * $centre - $east_pair_x - $pair_width, $east_pair_x - $centre_gap - $pair_width)}]]
+if {$west_pair_x < $core_left} {
+    error "floorplan: the bank rows leave no $centre_gap um gap in a $core_width um core"
+}
+set south_y $core_bottom
+set north_y [expr {$core_top - $bank_height}]
+
+# Place each pair: the west bank mirrored with its pins east, the east bank with its pins west
+foreach {y pairs} [list $north_y {0 1 2 3} $south_y {4 5 6 7}] {
+    foreach {west east} $pairs pair_x [list $west_pair_x $east_pair_x] {
+        place_macro -macro_name [lindex $banks $west] -location [list $pair_x $y] -orientation MY
+        set east_x [expr {ceil(($pair_x + $bank_width + $channel) / 0.432) * 0.432}]
+        place_macro -macro_name [lindex $banks $east] -location [list $east_x $y] -orientation R0
+    }
+}
+
+# Decision SRAMs at the east end of both rows, pins west
+place_macro -macro_name [lindex $decisions 0] -location [list $decision_x [expr {$core_top - $decision_height}]] -orientation R0
+place_macro -macro_name [lindex $decisions 1] -location [list $decision_x $core_bottom] -orientation R0
+
+# Ingress SRAMs at the middle of the west edge, one above the other, pins east
+set ingress_height 6.0
+set middle [expr {$die_height / 2}]
+set upper_y [expr {ceil(($middle + $halo) / 0.048) * 0.048}]
+set lower_y [expr {floor(($middle - $halo - $ingress_height) / 0.048) * 0.048}]
+place_macro -macro_name [lindex $ingress 0] -location [list $core_left $upper_y] -orientation MY
+place_macro -macro_name [lindex $ingress 1] -location [list $core_left $lower_y] -orientation MY
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Cut the rows around the macros and place taps
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+        set tap_area [expr {$tap_area + 0.108 * 0.27}]
+    }
+}
+puts [format "floorplan: %.1f%% used with taps" [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
+
+# Pins: ingress west and egress east in the middle band, the rest in the gap of the south row
+set band_bottom [expr {$core_bottom + $bank_height + $halo}]
+set band_top [expr {$core_top - $bank_height - $halo}]
+set gap_west [expr {$west_pair_x + $pair_width + $halo}]
+set gap_east [expr {$east_pair_x - $halo}]
+set ingress_ports {}
+set egress_ports {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend ingress_ports "s_axis_tdata\[$bit\]"
+    lappend egress_ports "m_axis_tdata\[$bit\]"
+}
+lappend ingress_ports s_axis_tlast s_axis_tvalid s_axis_tready
+lappend egress_ports m_axis_tlast m_axis_tvalid m_axis_tready
+set_io_pin_constraint -pin_names $ingress_ports -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $ingress_ports -group -order
+set_io_pin_constraint -pin_names $egress_ports -region right:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $egress_ports -group -order
+
+# The core clock enters at the centre of the south edge
+if {$centre < $gap_west || $centre > $gap_east} {
+    error "floorplan: the die centre lies outside the gap of the south row"
+}
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+set south_ports [lmap port [get_ports {fab_clk *_rst_n ahb_* scan_*}] { get_name $port }]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$gap_west-$gap_east
+place_pins -hor_layers M4 -ver_layers M5
+
+# Power grid
+source [file dirname [info script]]/pdn.tcl
+
+# Scan flops and clock gate enables
+swap_scan_flops
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
+puts "floorplan: wrote $build/2_floorplan.odb"

@@ -1,0 +1,28 @@
+# Power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run horizontally, so the mesh takes stacked vias from the M5 straps. The stock via
+# arrays break the V6 and V7 cut spacing, and V8 needs a wider pitch still.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid: the M5 straps that cross a macro take its M4 supply pins
+define_pdn_grid -name sram -macro -cells $sram_masters -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
