@@ -1,0 +1,127 @@
+#!/usr/bin/env bash
+# Tree, bank and sequencer unit checks
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/unit_b"
+jobs=4
+failures=0
+
+if ! command -v verilator >/dev/null 2>&1; then
+  echo "FAIL: verilator is not installed"
+  exit 1
+fi
+
+mkdir -p "$build"
+
+sources_tree=(
+  "$root/rtl/pacd_pkg.sv"
+  "$root/rtl/pacd_tree.sv"
+  "$root/rtl/pacd_banks.sv"
+  "$root/rtl/pacd_sram_64x256.sv"
+  "$root/tb/models/fakeram7_64x256.sv"
+)
+sources_control=(
+  "${sources_tree[@]}"
+  "$root/rtl/pacd_control.sv"
+  "$root/rtl/pacd_channel.sv"
+)
+
+for file in "${sources_control[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: missing $file"
+    exit 1
+  fi
+done
+
+# Record one result
+report() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "  pass  $name"
+  else
+    echo "  FAIL  $name"
+    failures=$((failures + 1))
+  fi
+}
+
+# Lint every module at both sizes
+echo "lint"
+for surv in 1 2; do
+  for module in pacd_tree pacd_banks pacd_control; do
+    verilator --lint-only -Wall -GSURV=$surv --top-module $module "${sources_control[@]}" \
+      > "$build/lint_${module}_$surv.log" 2>&1
+    report "$module SURV=$surv" $?
+  done
+done
+verilator --lint-only -Wall --top-module pacd_channel "$root/rtl/pacd_channel.sv" \
+  > "$build/lint_pacd_channel.log" 2>&1
+report "pacd_channel" $?
+
+# Build one bench
+build_bench() {
+  local bench=$1
+  local surv=$2
+  shift 2
+  local folder="$build/${bench}_$surv"
+  echo "build $bench SURV=$surv"
+  verilator --binary --timing -j $jobs -Wall -Wno-fatal -GSURV=$surv --top-module "$bench" \
+    -Mdir "$folder" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$@" \
+    > "$folder.build.log" 2>&1
+  report "build $bench SURV=$surv" $?
+}
+
+# Run one bench, expecting a pass or a failure
+run_bench() {
+  local bench=$1
+  local surv=$2
+  local expect=$3
+  local arguments=$4
+  local name="$bench SURV=$surv $arguments"
+  local log="$build/${bench}_${surv}${arguments//[+= ]/_}.log"
+  local status
+  echo "run $name"
+  if [ ! -x "$build/${bench}_$surv/V$bench" ]; then
+    report "$name (not built)" 1
+    return
+  fi
+  timeout 600 "$build/${bench}_$surv/V$bench" $arguments > "$log" 2>&1
+  status=$?
+  grep -E "^(tree|control) bench:" "$log" | sed 's/^/    /'
+  if [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q "bench: PASS" "$log"; then
+      report "$name" 0
+    else
+      grep -m 5 ERROR "$log" | sed 's/^/    /'
+      report "$name" 1
+    fi
+  else
+    if [ $status -ne 0 ] && grep -q "bench: FAIL" "$log"; then
+      grep -m 2 ERROR "$log" | sed 's/^/    /'
+      report "$name fails as it must" 0
+    else
+      report "$name did not fail" 1
+    fi
+  fi
+}
+
+for surv in 1 2; do
+  build_bench tb_pacd_tree $surv "${sources_tree[@]}" "$root/tests/unit/tree/tb_pacd_tree.sv"
+  run_bench tb_pacd_tree $surv pass "+seed=1"
+  run_bench tb_pacd_tree $surv pass "+seed=7"
+  build_bench tb_pacd_control $surv "${sources_control[@]}" "$root/tests/unit/control/tb_pacd_control.sv"
+  run_bench tb_pacd_control $surv pass "+seed=1"
+  run_bench tb_pacd_control $surv pass "+seed=7"
+done
+
+# Each bench must catch a broken input
+run_bench tb_pacd_tree 2 fail "+seed=1 +break=leaf"
+run_bench tb_pacd_control 2 fail "+seed=1 +break=mask"
+
+if [ $failures -eq 0 ]; then
+  echo "tree, bank and sequencer units: PASS"
+  exit 0
+fi
+echo "tree, bank and sequencer units: FAIL ($failures)"
+exit 1
