@@ -1,0 +1,137 @@
+#!/bin/sh
+# Peripheral unit tests
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/unit_p"
+bench="$root/tests/unit/periph"
+threads=4
+failures=0
+
+cd "$root" || exit 1
+mkdir -p "$build"
+
+report() {
+  echo "run_periph: $1"
+}
+
+# Lint one top at -Wall, for both sizes where it has SURV
+lint() {
+  name=$1
+  sizes=$2
+  shift 2
+  for surv in $sizes; do
+    option=""
+    label="$name"
+    log="$build/lint_$name.log"
+    if [ "$surv" != "-" ]; then
+      option="-GSURV=$surv"
+      label="$name SURV=$surv"
+      log="$build/lint_${name}_$surv.log"
+    fi
+    if verilator --lint-only -Wall $option --top-module "$name" "$@" > "$log" 2>&1; then
+      report "lint $label passed"
+    else
+      report "lint $label FAILED, see $log"
+      grep '^%' "$log" | head -5
+      failures=$((failures + 1))
+    fi
+  done
+}
+
+# Compile one bench
+compile() {
+  name=$1
+  top=$2
+  shift 2
+  if verilator --binary --timing -j "$threads" --x-assign unique --x-initial unique \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY --timescale 1ns/1ps \
+      -I"$bench" --top-module "$top" -Mdir "$build/$name" -o bench "$@" > "$build/$name.build.log" 2>&1; then
+    report "built $name"
+    return 0
+  fi
+  report "build of $name FAILED, see $build/$name.build.log"
+  failures=$((failures + 1))
+  return 1
+}
+
+# Run a bench that must pass, and once with +break, which selects a
+# deliberately wrong reference inside the bench and must fail
+run() {
+  name=$1
+  seed=$2
+  log="$build/$name.seed$seed.log"
+  if "$build/$name/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1 && grep -q ': PASS' "$log"; then
+    report "$name seed $seed passed"
+  else
+    report "$name seed $seed FAILED, see $log"
+    grep -E 'Error|Fatal' "$log" | head -5
+    failures=$((failures + 1))
+  fi
+}
+
+run_broken() {
+  name=$1
+  log="$build/$name.break.log"
+  if "$build/$name/bench" +verilator+rand+reset+2 +break > "$log" 2>&1; then
+    report "$name with a broken reference PASSED, the bench checks nothing"
+    failures=$((failures + 1))
+  else
+    report "$name with a broken reference failed as it must"
+    grep -E 'Error|Fatal' "$log" | head -1
+  fi
+}
+
+rtl="rtl"
+models="tb/models"
+
+report "lint"
+lint pacd_ingress - $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv $models/fakeram7_64x28.sv
+lint pacd_decisions "1 2" $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv $models/fakeram_256x64.sv
+lint pacd_traceback "1 2" $rtl/pacd_traceback.sv
+lint pacd_ahb "1 2" $rtl/pacd_ahb.sv
+lint pacd_cdc - $rtl/pacd_sync.sv $rtl/pacd_cdc.sv
+lint pacd_clock_gate - $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv
+lint giau_pacd "1 2" -f $rtl/files.f $models/fakeram7_64x28.sv $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv
+
+report "ingress bench"
+if compile ingress tb_ingress $rtl/pacd_sync.sv $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv \
+    $models/fakeram7_64x28.sv "$bench/tb_ingress.sv"; then
+  run ingress 1
+  run ingress 2
+  run_broken ingress
+fi
+
+for surv in 1 2; do
+  report "traceback bench, SURV=$surv"
+  if compile traceback$surv tb_traceback -GSURV=$surv $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv \
+      $rtl/pacd_traceback.sv $models/fakeram_256x64.sv "$bench/tb_traceback.sv"; then
+    run traceback$surv 1
+    run traceback$surv 2
+    run_broken traceback$surv
+  fi
+done
+
+report "AHB and crossing bench"
+if compile ahb_cdc tb_ahb_cdc $rtl/pacd_sync.sv $rtl/pacd_ahb.sv $rtl/pacd_cdc.sv "$bench/tb_ahb_cdc.sv"; then
+  for seed in 1 2 3 4; do
+    run ahb_cdc $seed
+  done
+  run_broken ahb_cdc
+fi
+
+report "top-level ports and resets bench"
+if compile top_ports tb_top_ports -f $rtl/files.f $models/fakeram7_64x28.sv $models/fakeram7_64x256.sv \
+    $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
+  run top_ports 1
+  run top_ports 2
+  run_broken top_ports
+fi
+
+if [ "$failures" -eq 0 ]; then
+  report "all passed"
+  exit 0
+fi
+report "$failures failures"
+exit 1
