@@ -78,7 +78,7 @@ Throughput
 ----------
 
 With both streams always ready, the decoder delivers one codeword every
-1,054 ``core_clk`` cycles at ``SURV = 2``. The first codeword's output starts
+1,037 ``core_clk`` cycles at ``SURV = 2``. The first codeword's output starts
 about 1,900 cycles after its last input beat.
 
 Registers

@@ -132,11 +132,11 @@ Frame-error rate
 ~~~~~~~~~~~~~~~~
 
 The reference model also holds a floating-point SC list decoder of the same
-code, with the same list size, for comparing frame-error rates. The figures
-below come from ``python3 -m model.fer`` with 2,000 frames a point, a random
-mask of ``K = 128`` chosen by the Bhattacharyya bound at 2 dB, BPSK over AWGN
-and channel LLRs quantized with a step of 0.5. They are simulation results of
-the model, not measurements of the RTL.
+code, with a list of 32, for comparing frame-error rates. The figures below
+come from ``python3 -m model.fer`` with 2,000 frames a point, ``K = 128``
+with the mask given by the Bhattacharyya bound at an Eb/N0 of 2 dB, BPSK over
+AWGN, and channel LLRs quantized with a step of 0.5 and clipped to +/-31.
+They are simulation results of the model, not measurements of the RTL.
 
 .. include:: fer_table.rst
 
@@ -238,18 +238,22 @@ stage 32, eight calls                       256
 stage 16, sixteen calls                     128
 pipeline drain, 30 calls of 3               90
 leaf phases, 16 blocks of 22                352
-start, best-path search and hand-over       34
-total                                       1,054
+search start and result search              17
+total                                       1,037
 ==========================================  =======
+
+The start of a codeword (taking the channel register, trellis init, pointer
+init and the first f128 issue) and the hand-over to the traceback share one
+cycle with other work, so they add nothing.
 
 The schedule has no data-dependent stall inside a codeword, so every
 codeword takes the same number of cycles. The bank map below removes every
 bank-read clash by construction, so the worst case equals the typical case.
-With ``SURV = 1`` the calls take half as long and a codeword takes 766
+With ``SURV = 1`` the calls take half as long and a codeword takes 741
 cycles.
 Decoding of the next codeword starts as soon as its LLRs are in the channel
 register and the traceback of the codeword two back has released its
-decision SRAM, so back-to-back codewords leave one every 1,054 cycles against
+decision SRAM, so back-to-back codewords leave one every 1,037 cycles against
 the 1,200 allowed.
 
 Memories
@@ -374,7 +378,8 @@ Tree engine pipeline
 ==========  ===================================================
 Cycle       Action
 ==========  ===================================================
-issue       pointers give the bank rows, the banks take the read
+issue       the banks take the read, with rows chosen from the pointers
+            one cycle earlier
 1           bank read data and channel LLRs enter the lane input
             register, partial sums enter the lane partial-sum
             register
