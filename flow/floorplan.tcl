@@ -34,19 +34,18 @@ set margin 2.16
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {(5.2 * $margin + sqrt(27.04 * $margin * $margin - 6.4 * (4 * $margin * $margin - $core_target))) / 3.2}]
 
-# Snap the core to 8 rows in height, which keeps the M4 and M5 tracks on the macro edges, and to 0.432 um in width
-set row_step 2.16
-set column_step 0.432
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_step) * $row_step}]
-set core_width [expr {ceil(($aspect * $die_height - 2 * $margin) / $column_step) * $column_step}]
-set die_width [expr {$core_width + 2 * $margin}]
+# Snap the core height to an even number of rows and the die width to 0.432 um, the common step of
+# sites and M5 tracks, keeping the die at 1.6:1
+set core_height [expr {ceil(($die_height - 2 * $margin) / 0.54) * 0.54}]
 set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {round($aspect * $die_height / 0.432) * 0.432 - 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin}]
 set core_left $margin
 set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set core_right [format %.3f [expr {$margin + $core_width}]]
+set core_top [format %.3f [expr {$margin + $core_height}]]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
+    -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
@@ -98,7 +97,7 @@ if {$west_pair_x < $core_left} {
     error "floorplan: the bank rows leave no $centre_gap um gap in a $core_width um core"
 }
 set south_y $core_bottom
-set north_y [expr {$core_top - $bank_height}]
+set north_y [expr {floor(($core_top - $bank_height) / 0.048) * 0.048}]
 
 # Place each pair: the west bank mirrored with its pins east, the east bank with its pins west
 foreach {y pairs} [list $north_y {0 1 2 3} $south_y {4 5 6 7}] {
@@ -110,7 +109,7 @@ foreach {y pairs} [list $north_y {0 1 2 3} $south_y {4 5 6 7}] {
 }
 
 # Decision SRAMs at the east end of both rows, pins west
-place_macro -macro_name [lindex $decisions 0] -location [list $decision_x [expr {$core_top - $decision_height}]] -orientation R0
+place_macro -macro_name [lindex $decisions 0] -location [list $decision_x [expr {floor(($core_top - $decision_height) / 0.048) * 0.048}]] -orientation R0
 place_macro -macro_name [lindex $decisions 1] -location [list $decision_x $core_bottom] -orientation R0
 
 # Ingress SRAMs at the middle of the west edge, one above the other, pins east
