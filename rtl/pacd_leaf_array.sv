@@ -1,0 +1,65 @@
+// Leaf array
+
+module pacd_leaf_array
+  import pacd_pkg::*;
+#(
+  parameter int  SURV = 2,
+  localparam int NPATH = 16 * SURV,
+  localparam int CW = (SURV == 2) ? 2 : 1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  leaf_op_t                 op,
+  input  logic [3:0]               bit_index,
+  input  logic [NPATH-1:0]         load,
+  input  logic                     load_save_a,
+  input  logic [3:0][95:0]         load_data,
+  input  logic [NPATH-1:0][CW-1:0] choice,
+  output logic [NPATH-1:0][4:0]    pen0,
+  output logic [NPATH-1:0][4:0]    pen1,
+  output logic [NPATH-1:0][15:0]   bits,
+  output logic [NPATH-1:0][15:0]   sum_a
+);
+
+  localparam int NCAND = 2 * SURV;
+
+  leaf_state_t next_v0 [NPATH];
+  leaf_state_t next_v1 [NPATH];
+
+  for (genvar p = 0; p < NPATH; p++) begin : g_path
+    localparam int N = p / SURV;
+
+    leaf_state_t candidates [NCAND];
+
+    // Wire the parents of the child's state
+    for (genvar c = 0; c < NCAND; c++) begin : g_candidate
+      localparam int Q = 2 * (N % 8) + c / SURV;
+      localparam int PARENT = SURV * Q + c % SURV;
+      localparam int V = (N / 8) ^ (Q / 8) ^ ((Q / 4) % 2) ^ (Q % 2);
+
+      assign candidates[c] = (V == 1) ? next_v1[PARENT] : next_v0[PARENT];
+    end
+
+    pacd_leaf #(
+      .SURV(SURV)
+    ) u_leaf (
+      .clk        (clk),
+      .rst        (rst),
+      .op         (op),
+      .bit_index  (bit_index),
+      .load       (load[p]),
+      .load_save_a(load_save_a),
+      .load_data  (load_data[p%4]),
+      .choice     (choice[p]),
+      .cand_state (candidates),
+      .next_v0    (next_v0[p]),
+      .next_v1    (next_v1[p]),
+      .state      (),
+      .pen0       (pen0[p]),
+      .pen1       (pen1[p]),
+      .bits       (bits[p]),
+      .sum_a      (sum_a[p])
+    );
+  end
+
+endmodule
