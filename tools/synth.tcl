@@ -19,11 +19,13 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_64x28} {
 }
 read_liberty {*}$cells
 
-# Bar flops without a scan twin of the same polarity, latches, scan cells and all clock gates but one
+# Bar flops without a scan twin of the same polarity, latches, scan cells, and clock gates other than
+# the inferred one and the one of the clock gate wrapper
 set clock_gate ICGx1_ASAP7_75t_R
+set wrapper_gate ICGx2_ASAP7_75t_R
 set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 foreach cell [get_lib_cells ICG*] {
-    if {[get_name $cell] ne $clock_gate} { lappend barred [get_name $cell] }
+    if {[get_name $cell] ni [list $clock_gate $wrapper_gate]} { lappend barred [get_name $cell] }
 }
 set_dont_use $barred
 
