@@ -9,6 +9,28 @@ read_db $build/2_floorplan.odb
 set ::flow_scan_free 1
 read_sdc $::env(SDC_FUNC)
 
+# Keep the strip in front of each macro's pins at half density while the cells spread, so that the
+# hold buffers of its inputs find room beside them after the clock tree. The strips go again before
+# legalization, which would count the taps and end caps under them as misplaced.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set halo 2.16
+set hold_strip 5.4
+set strips {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y_min [expr {double([$box yMin]) / $dbu}]
+    set y_max [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "MY"} {
+        set x_min [expr {double([$box xMax]) / $dbu + $halo}]
+    } else {
+        set x_min [expr {double([$box xMin]) / $dbu - $halo - $hold_strip}]
+    }
+    lappend strips [create_blockage -region [list $x_min $y_min [expr {$x_min + $hold_strip}] $y_max] -max_density 50]
+}
+
 # Place once for the order of the scan chains. A target density of 0.75 keeps the leaf array and the
 # trellis closer than 0.65 does (setup 50 ps better), and still routes globally without overflow.
 set density 0.75
@@ -19,6 +41,9 @@ stitch_scan_chains 32 540 2 10.8
 
 # Place again for timing with the chains in
 global_placement -timing_driven -density $density
+foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
