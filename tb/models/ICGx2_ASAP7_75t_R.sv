@@ -7,15 +7,16 @@ module ICGx2_ASAP7_75t_R (
   input  logic CLK
 );
 
-  logic enable_latch;
+  logic enable_low;
 
-  // Latch the enable while the clock is low
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
+  // Take the enable at the falling edge instead of through a transparent latch.
+  // A cycle-based simulator such as Verilator skips the latch when nothing else
+  // wakes on the falling edge, and both forms agree for enables that settle
+  // while the clock is high.
+  always_ff @(negedge CLK) begin
+    enable_low <= ENA | SE;
   end
 
-  assign GCLK = CLK & enable_latch;
+  assign GCLK = CLK & enable_low;
 
 endmodule
