@@ -53,6 +53,31 @@ module tb_top_ports;
   int accepted = 0;
   int decoder_edges = 0;
 
+  // Count the egress words and compare them when expected
+  int egress_words = 0;
+  int egress_last = 0;
+  int egress_nonzero = 0;
+  int egress_mismatch = 0;
+  logic [32:0] expected_words[$];
+
+  always @(posedge core_clk) begin
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (expected_words.size() != 0) begin
+        if ({m_axis_tlast, m_axis_tdata} != expected_words[0]) begin
+          egress_mismatch++;
+        end
+        void'(expected_words.pop_front());
+      end
+      egress_words++;
+      if (m_axis_tlast) begin
+        egress_last++;
+      end
+      if (m_axis_tdata != 32'd0) begin
+        egress_nonzero++;
+      end
+    end
+  end
+
   // Count accepted beats and decoder clock edges
   always @(posedge core_clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
@@ -86,6 +111,52 @@ module tb_top_ports;
     end
     @(negedge core_clk);
     s_axis_tvalid = 1'b0;
+  endtask
+
+  // Encode a random message without noise and queue its words
+  task automatic send_codeword(logic [255:0] codeword_mask);
+    logic [255:0] u;
+    logic [255:0] x;
+    logic [31:0] word;
+    int count;
+
+    u = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    u = u & codeword_mask;
+    for (int i = 0; i < 256; i++) begin
+      x[i] = u[i] ^ ((i >= 1) ? u[i - 1] : 1'b0) ^ ((i >= 2) ? u[i - 2] : 1'b0) ^ ((i >= 4) ? u[i - 4] : 1'b0);
+    end
+    for (int half = 1; half < 256; half = 2 * half) begin
+      for (int base = 0; base < 256; base += 2 * half) begin
+        for (int j = 0; j < half; j++) begin
+          x[base + j] = x[base + j] ^ x[base + j + half];
+        end
+      end
+    end
+
+    count = 0;
+    word = '0;
+    for (int i = 0; i < 256; i++) begin
+      if (codeword_mask[i]) begin
+        word[count % 32] = u[i];
+        count++;
+        if (count % 32 == 0) begin
+          expected_words.push_back({1'b0, word});
+          word = '0;
+        end
+      end
+    end
+    if (count % 32 != 0 || count == 0) begin
+      expected_words.push_back({1'b0, word});
+    end
+    expected_words[expected_words.size() - 1][32] = 1'b1;
+
+    for (int b = 0; b < 64; b++) begin
+      logic [23:0] data;
+      for (int n = 0; n < 4; n++) begin
+        data[6 * n +: 6] = x[4 * b + n] ? 6'b100001 : 6'b011111;
+      end
+      send_beat({8'd0, data}, b == 63);
+    end
   endtask
 
   initial begin
@@ -197,6 +268,60 @@ module tb_top_ports;
     wait_idle();
     expect_register(FRAME_ERRORS, 32'd0);
 
+    // Decode an all-zero codeword end to end
+    $display("top_ports: all-zero codeword through the decoder");
+    for (int n = 0; n < 8; n++) begin
+      mask_image[n] = 32'd0;
+    end
+    mask_image[1] = 32'hffff_ffff;
+    mask_image[6] = 32'h0000_001f;
+    for (int n = 0; n < 8; n++) begin
+      write_register(MASK0 + 12'(4 * n), mask_image[n]);
+    end
+    write_register(CTRL, 32'h3);
+    wait_idle();
+    egress_words = 0;
+    egress_last = 0;
+    egress_nonzero = 0;
+    for (int b = 0; b < 64; b++) begin
+      send_beat({8'hff, 6'd31, 6'd31, 6'd31, 6'd31}, b == 63);
+    end
+    waits = 0;
+    while (egress_last == 0 && waits < 5000) begin
+      @(negedge core_clk);
+      waits++;
+    end
+    $display("top_ports: output %0d cycles after the last beat", waits);
+    if (egress_words != 2 || egress_last != 1 || egress_nonzero != 0) begin
+      fail($sformatf("all-zero codeword gave %0d words, %0d with tlast, %0d not zero", egress_words, egress_last, egress_nonzero));
+    end
+    write_register(CTRL, 32'h9);
+    wait_idle();
+    expect_register(CODEWORDS, 32'd1);
+
+    // Decode noiseless codewords of random messages back to back
+    $display("top_ports: noiseless codewords through the decoder");
+    for (int n = 0; n < 8; n++) begin
+      mask_image[n] = $urandom();
+      write_register(MASK0 + 12'(4 * n), mask_image[n]);
+    end
+    write_register(CTRL, 32'h3);
+    wait_idle();
+    expected_words.delete();
+    egress_mismatch = 0;
+    egress_words = 0;
+    for (int c = 0; c < 3; c++) begin
+      send_codeword(mask_image);
+    end
+    waits = 0;
+    while (expected_words.size() != 0 && waits < 8000) begin
+      @(negedge core_clk);
+      waits++;
+    end
+    if (expected_words.size() != 0 || egress_mismatch != 0) begin
+      fail($sformatf("noiseless codewords: %0d words missing, %0d wrong", expected_words.size(), egress_mismatch));
+    end
+
     // Reset the fab domain alone with an address phase pending
     $display("top_ports: fab reset alone");
     @(negedge fab_clk);
@@ -226,7 +351,7 @@ module tb_top_ports;
       fail("held data phase never answered with ERROR");
     end
     expect_register(CTRL, 32'h0);
-    if (dut.staged_mask != '0) begin
+    if (dut.staged_mask != mask_image) begin
       fail("staged mask changed by the fab reset");
     end
 
