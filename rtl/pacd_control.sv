@@ -268,9 +268,14 @@ module pacd_control
     end
   end
 
+  // Rotate the mask one place a step, so that its first bit is always the next step's. It is back in
+  // place after step 255, when it goes to the traceback.
   always_ff @(posedge clk) begin
     if (take) begin
       mask_q <= channel_mask;
+    end
+    else if (step_q) begin
+      mask_q <= {mask_q[0], mask_q[255:1]};
     end
   end
 
@@ -333,7 +338,7 @@ module pacd_control
     end
     else begin
       step_index_q <= next_step_index;
-      frozen_q <= next_step && !mask_q[next_step_index];
+      frozen_q <= next_step && !(step_q ? mask_q[1] : mask_q[0]);
     end
   end
 
