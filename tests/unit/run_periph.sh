@@ -121,13 +121,15 @@ if compile ahb_cdc tb_ahb_cdc $rtl/pacd_sync.sv $rtl/pacd_ahb.sv $rtl/pacd_cdc.s
   run_broken ahb_cdc
 fi
 
-report "top-level ports and resets bench"
-if compile top_ports tb_top_ports -f $rtl/files.f $models/fakeram7_64x28.sv $models/fakeram7_64x256.sv \
-    $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
-  run top_ports 1
-  run top_ports 2
-  run_broken top_ports
-fi
+for surv in 1 2; do
+  report "top-level ports and resets bench, SURV=$surv"
+  if compile top_ports$surv tb_top_ports -GSURV=$surv -f $rtl/files.f $models/fakeram7_64x28.sv \
+      $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
+    run top_ports$surv 1
+    run top_ports$surv 2
+    run_broken top_ports$surv
+  fi
+done
 
 if [ "$failures" -eq 0 ]; then
   report "all passed"

@@ -4,7 +4,7 @@
 
 module tb_top_ports;
 
-  localparam int SURV = 2;
+  parameter int SURV = 2;
   localparam int SCAN_CHAINS = 32;
 
   logic core_clk = 1'b0;
