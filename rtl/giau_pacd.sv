@@ -260,9 +260,7 @@ module giau_pacd
   );
 
   // Sequencer
-  pacd_control #(
-    .SURV (SURV)
-  ) u_control (
+  pacd_control u_control (
     .clk          (core_clk),
     .rst          (core_rst),
     .ch_full      (ch_full),

@@ -2,12 +2,7 @@
 
 module pacd_control
   import pacd_pkg::*;
-#(
-  // Kept so that every path unit takes the same parameter list
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int SURV = 2
-  /* verilator lint_on UNUSEDPARAM */
-) (
+(
   input  logic          clk,
   input  logic          rst,
 

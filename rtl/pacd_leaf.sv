@@ -17,12 +17,13 @@ module pacd_leaf
   input  leaf_state_t   cand_state [2*SURV],
   output leaf_state_t   next_v0,
   output leaf_state_t   next_v1,
-  output leaf_state_t   state,
   output logic [4:0]    pen0,
   output logic [4:0]    pen1,
   output logic [15:0]   bits,
   output logic [15:0]   sum_a
 );
+
+  leaf_state_t state;
 
   typedef struct packed {
     logic [5:0] value;

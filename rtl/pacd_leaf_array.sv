@@ -54,7 +54,6 @@ module pacd_leaf_array
       .cand_state (candidates),
       .next_v0    (next_v0[p]),
       .next_v1    (next_v1[p]),
-      .state      (),
       .pen0       (pen0[p]),
       .pen1       (pen1[p]),
       .bits       (bits[p]),

@@ -73,9 +73,7 @@ module tb_pacd_control;
   logic [3:0][95:0]          leaf_data;
   logic [NPATH-1:0][CW-1:0]  choice;
 
-  pacd_control #(
-    .SURV(SURV)
-  ) dut (
+  pacd_control dut (
     .clk         (clk),
     .rst         (rst),
     .ch_full     (ch_full),
