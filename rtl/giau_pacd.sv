@@ -85,8 +85,8 @@ module giau_pacd
   tree_call_t   call_kind;
   logic         save_c;
   logic         call_done;
-  leaf_op_t     leaf_op;
-  logic [3:0]   bit_index;
+  leaf_op_t [NPATH-1:0]   leaf_op;
+  logic [NPATH-1:0][3:0] bit_index;
   logic         load_save_a;
   logic         ptr_init;
   logic [4:0]   ptr_own;
@@ -260,7 +260,9 @@ module giau_pacd
   );
 
   // Sequencer
-  pacd_control u_control (
+  pacd_control #(
+    .SURV (SURV)
+  ) u_control (
     .clk          (core_clk),
     .rst          (core_rst),
     .ch_full      (ch_full),

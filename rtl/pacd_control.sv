@@ -2,7 +2,10 @@
 
 module pacd_control
   import pacd_pkg::*;
-(
+#(
+  parameter int  SURV = 2,
+  localparam int NPATH = 16 * SURV
+) (
   input  logic          clk,
   input  logic          rst,
 
@@ -30,8 +33,8 @@ module pacd_control
   input  logic          call_done,
 
   // Leaf units
-  output leaf_op_t      leaf_op,
-  output logic [3:0]    bit_index,
+  output leaf_op_t [NPATH-1:0]   leaf_op,
+  output logic [NPATH-1:0][3:0] bit_index,
   output logic          load_save_a,
 
   // Pointers
@@ -145,8 +148,8 @@ module pacd_control
   logic          call_start_q;
   tree_call_t    call_kind_q;
   logic          save_c_q;
-  leaf_op_t      leaf_op_q;
-  logic [3:0]    bit_index_q;
+  leaf_op_t [NPATH-1:0]   leaf_op_q;
+  logic [NPATH-1:0][3:0] bit_index_q;
   logic          step_q;
   logic          frozen_q;
   logic          search_q;
@@ -297,7 +300,8 @@ module pacd_control
     end
   end
 
-  // Leaf op sequence
+  // Leaf op sequence, one register copy for each leaf unit, since a single copy fanned out to every
+  // leaf lane set the worst placed path
   logic [4:0]    next_position;
   logic          next_leaf;
   leaf_op_t      next_op;
@@ -310,13 +314,13 @@ module pacd_control
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      leaf_op_q <= LEAF_IDLE;
-      bit_index_q <= 4'd0;
+      leaf_op_q <= {NPATH{LEAF_IDLE}};
+      bit_index_q <= '0;
       step_q <= 1'b0;
     end
     else begin
-      leaf_op_q <= next_op;
-      bit_index_q <= next_leaf ? leaf_sequence_bit(next_position) : 4'd0;
+      leaf_op_q <= {NPATH{next_op}};
+      bit_index_q <= {NPATH{next_leaf ? leaf_sequence_bit(next_position) : 4'd0}};
       step_q <= next_step;
     end
   end

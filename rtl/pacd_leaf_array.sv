@@ -9,8 +9,8 @@ module pacd_leaf_array
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  leaf_op_t                 op,
-  input  logic [3:0]               bit_index,
+  input  leaf_op_t [NPATH-1:0]     op,
+  input  logic [NPATH-1:0][3:0]    bit_index,
   input  logic [NPATH-1:0]         load,
   input  logic                     load_save_a,
   input  logic [3:0][95:0]         load_data,
@@ -45,8 +45,8 @@ module pacd_leaf_array
     ) u_leaf (
       .clk        (clk),
       .rst        (rst),
-      .op         (op),
-      .bit_index  (bit_index),
+      .op         (op[p]),
+      .bit_index  (bit_index[p]),
       .load       (load[p]),
       .load_save_a(load_save_a),
       .load_data  (load_data[p%4]),

@@ -49,15 +49,12 @@ report() {
 # Lint every module at both sizes
 echo "lint"
 for surv in 1 2; do
-  for module in pacd_tree pacd_banks; do
+  for module in pacd_tree pacd_banks pacd_control; do
     verilator --lint-only -Wall -GSURV=$surv --top-module $module "${sources_control[@]}" \
       > "$build/lint_${module}_$surv.log" 2>&1
     report "$module SURV=$surv" $?
   done
 done
-verilator --lint-only -Wall --top-module pacd_control "${sources_control[@]}" \
-  > "$build/lint_pacd_control.log" 2>&1
-report "pacd_control" $?
 verilator --lint-only -Wall --top-module pacd_channel "$root/rtl/pacd_channel.sv" \
   > "$build/lint_pacd_channel.log" 2>&1
 report "pacd_channel" $?

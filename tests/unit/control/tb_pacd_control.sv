@@ -40,8 +40,13 @@ module tb_pacd_control;
   tree_call_t                call_kind;
   logic                      save_c;
   logic                      call_done;
+  leaf_op_t [NPATH-1:0]      leaf_op_copies;
+  logic [NPATH-1:0][3:0]     bit_index_copies;
   leaf_op_t                  leaf_op;
   logic [3:0]                bit_index;
+
+  assign leaf_op = leaf_op_copies[0];
+  assign bit_index = bit_index_copies[0];
   logic                      load_save_a;
   logic                      ptr_init;
   logic [4:0]                ptr_own;
@@ -73,7 +78,9 @@ module tb_pacd_control;
   logic [3:0][95:0]          leaf_data;
   logic [NPATH-1:0][CW-1:0]  choice;
 
-  pacd_control dut (
+  pacd_control #(
+    .SURV(SURV)
+  ) dut (
     .clk         (clk),
     .rst         (rst),
     .ch_full     (ch_full),
@@ -91,8 +98,8 @@ module tb_pacd_control;
     .call_kind   (call_kind),
     .save_c      (save_c),
     .call_done   (call_done),
-    .leaf_op     (leaf_op),
-    .bit_index   (bit_index),
+    .leaf_op     (leaf_op_copies),
+    .bit_index   (bit_index_copies),
     .load_save_a (load_save_a),
     .ptr_init    (ptr_init),
     .ptr_own     (ptr_own),
@@ -385,6 +392,7 @@ module tb_pacd_control;
     if (entry.call_start && call_kind !== entry.kind) fail($sformatf("call %s, expected %s", call_kind.name(), entry.kind.name()));
     if (entry.call_start && entry.kind == G64 && save_c !== entry.save_c) fail($sformatf("save_c %b in block %0d", save_c, entry.block));
     if (ptr_own !== entry.own) fail($sformatf("ptr_own %b, expected %b", ptr_own, entry.own));
+    if (leaf_op_copies !== {NPATH{leaf_op}} || bit_index_copies !== {NPATH{bit_index}}) fail("leaf op copies differ");
     if (leaf_op !== entry.op) fail($sformatf("leaf op %s, expected %s at codeword cycle %0d", leaf_op.name(), entry.op.name(), codeword_cycle));
     if (entry.op != LEAF_IDLE && bit_index !== entry.bit_index) fail($sformatf("bit index %0d, expected %0d", bit_index, entry.bit_index));
     if (step !== entry.step) fail($sformatf("step %b, expected %b", step, entry.step));

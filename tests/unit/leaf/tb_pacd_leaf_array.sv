@@ -29,8 +29,8 @@ module tb_pacd_leaf_array;
   ) dut (
     .clk        (clk),
     .rst        (rst),
-    .op         (op),
-    .bit_index  (bit_index),
+    .op         ({NPATH{op}}),
+    .bit_index  ({NPATH{bit_index}}),
     .load       (load),
     .load_save_a(load_save_a),
     .load_data  (load_data),
