@@ -3,6 +3,7 @@
 package pacd_pkg;
 
   // Leaf state of one path
+  // The LLR fields hold sign and magnitude, bit 5 the sign, unlike the two's complement of the tree engine.
   typedef struct packed {
     logic [95:0] l16;
     logic [47:0] l8;
