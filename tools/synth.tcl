@@ -19,11 +19,11 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_64x28} {
 }
 read_liberty {*}$cells
 
-# Bar flops without a scan twin of the same polarity, latches, scan cells, and clock gates other than
-# the inferred one and the one of the clock gate wrapper
+# Bar the ripple adder cells, flops without a scan twin of the same polarity, latches, scan cells,
+# and clock gates other than the inferred one and the one of the clock gate wrapper
 set clock_gate ICGx1_ASAP7_75t_R
 set wrapper_gate ICGx2_ASAP7_75t_R
-set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
+set barred {FAx1* HAxp5* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 foreach cell [get_lib_cells ICG*] {
     if {[get_name $cell] ni [list $clock_gate $wrapper_gate]} { lappend barred [get_name $cell] }
 }
@@ -60,6 +60,10 @@ set_design_rules -same_polarity
 set_clock_gating -cells $clock_gate -min_bits 4
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+# Map against 100 ps more setup uncertainty than the constraints give. Without it the mapper spends
+# the whole period on area, and the leaf lanes missed by 190 ps once placed.
+set_clock_uncertainty -setup 127 [get_clocks core_clk]
 
 puts "synth: building"
 synthesize -stages $out/stages
