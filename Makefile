@@ -18,7 +18,7 @@ SHELL = /bin/bash
 STAMP = python3 flow/stamp.py
 LAYOUT_SCRIPTS = flow/libraries.tcl flow/scan.tcl tools/tools.mk
 
-.PHONY: synth floorplan place early FORCE
+.PHONY: synth floorplan place early check-floorplan FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -53,5 +53,9 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_place.def
+
+# Floorplan and scan plan of the placed design
+check-floorplan:
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
 
 FORCE:
