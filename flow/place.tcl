@@ -5,6 +5,9 @@ source [file dirname [info script]]/scan.tcl
 set build $::env(BUILD_DIR)
 read_db $build/2_floorplan.odb
 
+# Route signals on M2 to M7, under the M8 and M9 supply straps
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 # Leave scan_en free, so that repair sees the shift paths as well as the functional ones
 set ::flow_scan_free 1
 read_sdc $::env(SDC_FUNC)
