@@ -5,3 +5,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 
 # Layout stages with laypnr, which runs OpenROAD's commands
 LAYOUT_RUN = laypnr -exit
+
+# Equivalence of the synthesized netlist and the RTL with eqcheck; the script reads DESIGN_NAME,
+# BUILD_DIR, RTL_LIST, PLATFORM_DIR and THREADS and writes BUILD_DIR/equiv
+EQUIV_RUN = bash tools/equiv.sh
