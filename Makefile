@@ -18,7 +18,7 @@ SHELL = /bin/bash
 STAMP = python3 flow/stamp.py
 LAYOUT_SCRIPTS = flow/libraries.tcl flow/scan.tcl tools/tools.mk
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+.PHONY: synth equiv floorplan place early check-floorplan FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -30,6 +30,10 @@ $(BUILD_DIR)/1_synth.stamp: FORCE
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD_DIR)/1_synth.log
+
+# Equivalence of the synthesized netlist and the RTL
+equiv: $(BUILD_DIR)/1_synth.v
+	$(EQUIV_RUN) 2>&1 | tee $(BUILD_DIR)/equiv.log
 
 # Floorplan, pins, grid and scan swap
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
