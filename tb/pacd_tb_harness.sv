@@ -1013,6 +1013,9 @@ module pacd_tb_harness #(
     end while ((status & CORE_RESET) != 0 && polls < 50);
     if (status != 32'h0)
       fail($sformatf("STATUS reads %08h after power-up", status));
+    reg_read(ADDR_CONFIG, status);
+    if (status[1:0] != 2'(SURV))
+      fail($sformatf("CONFIG gives SURV %0d, the bench expects %0d", status[1:0], SURV));
     clear_window_close();
     $display("power-up done at core cycle %0d", core_cycle);
   endtask
