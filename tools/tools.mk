@@ -9,3 +9,6 @@ LAYOUT_RUN = laypnr -exit
 # Equivalence of the synthesized netlist and the RTL with eqcheck; the script reads DESIGN_NAME,
 # BUILD_DIR, RTL_LIST, PLATFORM_DIR and THREADS and writes BUILD_DIR/equiv
 EQUIV_RUN = bash tools/equiv.sh
+
+# Four-state simulation with Poppy
+SIM_RUN = poppy sim
