@@ -3,7 +3,7 @@
 module giau_pacd
   import pacd_pkg::*;
 #(
-  parameter int  SURV = 2,
+  parameter int  SURV = 1,
   parameter int  SCAN_CHAINS = 32,
   localparam int NPATH = 16 * SURV,
   localparam int CW = (SURV == 2) ? 2 : 1

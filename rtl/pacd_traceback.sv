@@ -202,10 +202,19 @@ module pacd_traceback #(
     end
   end
 
+  // Reset the last flag, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end
+    else if (load_out && (skid_valid || push)) begin
+      m_axis_tlast <= skid_valid ? skid_last : !more;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_out && (skid_valid || push)) begin
       m_axis_tdata <= skid_valid ? skid_data : word_next;
-      m_axis_tlast <= skid_valid ? skid_last : !more;
     end
     if (push && (skid_valid || !load_out)) begin
       skid_data <= word_next;
