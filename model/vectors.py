@@ -16,13 +16,15 @@ BLOCK = 16
 GROUP = 4
 CLASH_CANDIDATES = 480
 CLASH_KEPT = 16
+DESIGN_SURV = 1
+OTHER_SURV = 2
 
 
 @dataclass
 class Frame:
     mask: np.ndarray
     llrs: np.ndarray
-    surv: int = 2
+    surv: int = DESIGN_SURV
 
 
 @dataclass
@@ -208,7 +210,7 @@ def clash_groups(parents, surv):
 
 
 def clash_score(result):
-    return sum(clash_groups(result.parents, 2))
+    return sum(clash_groups(result.parents, DESIGN_SURV))
 
 
 # Files
@@ -264,7 +266,19 @@ def read_set(path):
 
 
 def surv_of(path):
-    return 1 if Path(path).name.startswith("surv1_") else 2
+    return OTHER_SURV if Path(path).name.startswith(f"surv{OTHER_SURV}_") else DESIGN_SURV
+
+
+def saturation_notes(name, frames, results):
+    if name != "saturated.hex":
+        return []
+    spread = max(result.largest_spread for result in results)
+    if frames[0].surv == 1:
+        return [f"one survivor a state, so no spread guard; largest compared spread {spread}"]
+    if not all(result.guard_drops for result in results[-3:]):
+        raise RuntimeError("a drift frame never meets the spread guard")
+    drops = sum(result.guard_drops for result in results)
+    return [f"spread guard drops {drops} survivors, largest compared spread {spread}"]
 
 
 def main():
@@ -282,20 +296,14 @@ def main():
     for name, build, seed in plain:
         frames = build(np.random.default_rng(seed))
         results = decode_all(frames)
-        notes = []
-        if name == "saturated.hex":
-            if not all(result.guard_drops for result in results[-3:]):
-                raise RuntimeError("a drift frame never meets the spread guard")
-            drops = sum(result.guard_drops for result in results)
-            spread = max(result.largest_spread for result in results)
-            notes.append(f"spread guard drops {drops} survivors, largest compared spread {spread}")
-        write_set(name, frames, results, notes)
+        write_set(name, frames, results, saturation_notes(name, frames, results))
 
-        # Repeat the random and workload frames with one survivor a state
-        if name in ("random.hex", "workload.hex"):
+        # Repeat the random, workload, edge and saturated frames at the other size
+        if name in ("random.hex", "workload.hex", "saturated.hex", "k0_k256.hex"):
             for frame in frames:
-                frame.surv = 1
-            write_set("surv1_" + name, frames, decode_all(frames))
+                frame.surv = OTHER_SURV
+            results = decode_all(frames)
+            write_set(f"surv{OTHER_SURV}_" + name, frames, results, saturation_notes(name, frames, results))
 
     # Pick the candidates that read the most distinct stage-32 slots
     rng = np.random.default_rng(16)
@@ -306,7 +314,7 @@ def main():
     order = sorted(range(len(candidates)), key=lambda n: -scores[n])[:CLASH_KEPT]
     order.sort()
     kept = [results[n] for n in order]
-    groups = [count for result in kept for count in clash_groups(result.parents, 2)]
+    groups = [count for result in kept for count in clash_groups(result.parents, DESIGN_SURV)]
     four = sum(count == GROUP for count in groups)
     typical = sum(scores) / len(scores) / (len(groups) / len(kept))
     notes = [

@@ -1,8 +1,8 @@
-// Decoder testbench, one survivor a state
+// Decoder testbench, two survivors a state
 
 `timescale 1ns/1ps
 
-module pacd_tb_surv1;
+module pacd_tb_surv2;
 
   logic        core_clk;
   logic        core_rst_n;
@@ -30,7 +30,7 @@ module pacd_tb_surv1;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
 
-  giau_pacd #(.SURV(1)) dut (
+  giau_pacd #(.SURV(2)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),
@@ -58,7 +58,7 @@ module pacd_tb_surv1;
     .scan_out      (scan_out)
   );
 
-  pacd_tb_harness #(.SURV(1)) harness (
+  pacd_tb_harness #(.SURV(2)) harness (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),

@@ -19,8 +19,8 @@ SETS = [
     "mixed_k.hex",
     "workload.hex",
     "clash.hex",
-    "surv1_random.hex",
-    "surv1_workload.hex",
+    "surv2_random.hex",
+    "surv2_workload.hex",
 ]
 
 
