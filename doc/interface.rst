@@ -78,8 +78,8 @@ Throughput
 ----------
 
 With both streams always ready, the decoder delivers one codeword every
-1,037 ``core_clk`` cycles at ``SURV = 2``. The first codeword's output starts
-about 1,900 cycles after its last input beat.
+771 ``core_clk`` cycles. The first codeword's output starts about 1,520
+cycles after its last input beat.
 
 Registers
 ---------

@@ -31,7 +31,7 @@ Polar transform           ``x = v F^(x8)``, ``F = [[1,0],[1,1]]``, natural
                           index order, no bit reversal
 Trellis state after i     ``s = 8 u(i) + 4 u(i-1) + 2 u(i-2) + u(i-3)``
 Paths                     ``NPATH = 16 SURV``, path ``p = SURV s + slot``
-Size parameter            ``SURV``, survivors per state, 1 or 2, default 2
+Size parameter            ``SURV``, survivors per state, 1 or 2, built at 1
 Path metric               10 bits, modulo 1024, lower is better
 LLR range                 -31 to +31 everywhere in the decoder
 ========================  =====================================================
@@ -227,34 +227,47 @@ The leaf units hold ``lambda`` as two penalties, for ``v = 0`` and
 Cycles per codeword
 ~~~~~~~~~~~~~~~~~~~
 
-For ``SURV = 2`` (``NPATH = 32``):
-
-==========================================  =======
-Phase                                       Cycles
-==========================================  =======
-f128 and g128 issue                         66
-stage 64, four calls                        128
-stage 32, eight calls                       256
-stage 16, sixteen calls                     128
-pipeline drain, 30 calls of 3               90
-leaf phases, 16 blocks of 22                352
-search start and result search              17
-total                                       1,037
-==========================================  =======
+==========================================  ==========  ==========
+Phase                                       SURV = 1    SURV = 2
+==========================================  ==========  ==========
+f128 and g128 issue                         34          66
+stage 64, four calls                        64          128
+stage 32, eight calls                       128         256
+stage 16, sixteen calls                     64          128
+pipeline drain, 30 calls of 3               90          90
+leaf phases, 16 blocks of 22                352         352
+search start and result search              9           17
+decoding, total                             741         1,037
+==========================================  ==========  ==========
 
 The start of a codeword (taking the channel register, trellis init, pointer
 init and the first f128 issue) and the hand-over to the traceback share one
-cycle with other work, so they add nothing.
+cycle with other work, so they add nothing. The schedule has no
+data-dependent stall inside a codeword, so every codeword takes the same
+number of cycles. The bank map below removes every bank-read clash by
+construction, so the worst case equals the typical case.
 
-The schedule has no data-dependent stall inside a codeword, so every
-codeword takes the same number of cycles. The bank map below removes every
-bank-read clash by construction, so the worst case equals the typical case.
-With ``SURV = 1`` the calls take half as long and a codeword takes 741
-cycles.
 Decoding of the next codeword starts as soon as its LLRs are in the channel
 register and the traceback of the codeword two back has released its
-decision SRAM, so back-to-back codewords leave one every 1,037 cycles against
-the 1,200 allowed.
+decision SRAM. The traceback takes two cycles a step and the egress walk one
+cycle a position, about 770 cycles a codeword, so at ``SURV = 1`` the
+traceback sets the sustained rate. The workload run measures 771 cycles a
+codeword at ``SURV = 1`` and 1,037 at ``SURV = 2``, against the 1,200
+allowed.
+
+Size
+~~~~
+
+The first full synthesis at ``SURV = 2`` gave 150,249 cells and a placed
+setup slack of -329 ps. About 113,000 of those cells are the leaf units and
+the trellis unit, because every leaf unit copies 222 state bits at each step.
+That is about twice the 82,000 placed cells of the statement of work and
+more than a whole sign-off run fits on the build machine, so the design is
+built with ``SURV = 1``, the lowest accepted value. It synthesizes to about
+65,000 cells and 11,000 flops, which come to about 82,000 placed cells with
+the clock tree and the hold buffers. The planned size for ``SURV = 2`` with
+this micro-architecture is about 160,000 placed cells. The RTL and the
+testbench keep both values working.
 
 Memories
 --------
