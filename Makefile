@@ -63,3 +63,8 @@ check-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
 
 FORCE:
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

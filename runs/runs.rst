@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is setup at the
+SS corner with ideal clocks, 5% derates and the specification's
+uncertainty, as the placement stage reports it. Hold, overflow and DRC are
+not measured before routing. The records beside this table give the paths
+and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - SURV
+     - Stage reached
+     - Synthesized cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_surv2_first_pass`
+     - 9f91c3f
+     - 2
+     - placement
+     - 150,249
+     - -329.3
+     - -723,452
+     - not run
+     - not run
+     - not run
+     - 35,153
+   * - :doc:`r02_surv1_first_pass`
+     - 6ef1a17
+     - 1
+     - placement
+     - 71,106
+     - -71.9
+     - -7,976
+     - not run
+     - not run
+     - not run
+     - 25,083
+   * - :doc:`r03_leaf_op_copies`
+     - 5b3a799
+     - 1
+     - placement
+     - 70,839
+     - -187.6
+     - -36,560
+     - not run
+     - not run
+     - not run
+     - 25,001
+   * - :doc:`r04_sign_magnitude_leaf`
+     - 9dd38b4
+     - 1
+     - placement
+     - 64,745
+     - -16.9
+     - -32.0
+     - not run
+     - not run
+     - not run
+     - 24,196

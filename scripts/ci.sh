@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it, and count the result
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "ci: $name"
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci:   pass $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci:   FAIL $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/ci:     /'
+    fi
+}
+
+# Check a signoff report: the verdict line must be PARTIAL, OPEN or PASS
+verdict() {
+    local log=$1
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+signoff_function() {
+    signoff run signoff/giau_pacd.toml --only lock,design,bench --out build/signoff/ci_function \
+        | tee "$LOGS/signoff_function.out"
+    verdict "$LOGS/signoff_function.out"
+}
+
+signoff_early() {
+    signoff run signoff/giau_pacd.toml --early build/giau_pacd/3_place.def --out build/signoff/ci_early \
+        | tee "$LOGS/signoff_early.out"
+    verdict "$LOGS/signoff_early.out"
+}
+
+# Functional checks
+step model python3 -m pytest -q tests/test_model.py
+step units_core_a bash tests/unit/run_core_a.sh
+step units_core_b bash tests/unit/run_core_b.sh
+step units_periph bash tests/unit/run_periph.sh
+step bench_other_size bash tests/run_bench.sh --other-size
+step four_state bash tests/four_state.sh
+step signoff_function signoff_function
+
+# Flow at full size, as far as it goes
+step flow make place THREADS="$THREADS"
+step slack_cases bash tests/check_slack_cases.sh
+step placed_slack python3 scripts/check_slack.py build/giau_pacd/reports/3_place.summary.rpt signoff/pending
+step signoff_early signoff_early
+step floorplan make check-floorplan
+step floorplan_faults bash tests/check_floorplan_faults.sh
+step equivalence make equiv THREADS="$THREADS"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
