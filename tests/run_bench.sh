@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/bench}
-THREADS=${THREADS:-4}
+THREADS=${THREADS:-8}
 PERIOD_NS=0.909
 BUDGET_S=40
 BENCH_FILES=(tb/pacd_tb_harness.sv)
