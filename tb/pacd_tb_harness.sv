@@ -59,7 +59,7 @@ module pacd_tb_harness #(
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
   localparam int SCAN_CHAINS = $bits(scan_in);
-  localparam int SCHEDULE_CYCLES = (SURV == 2) ? 1037 : 741;
+  localparam int SCHEDULE_CYCLES = (SURV == 2) ? 1037 : 771;
   localparam int ALLOWED_CYCLES = 1200;
 
   // Bounds of the bench
@@ -1085,11 +1085,11 @@ module pacd_tb_harness #(
     s_axis_tvalid = 1'b0;
     wait_outputs();
     intervals(3, count - 1, shortest, longest);
-    $display("cycles between codewords after the first two: %0d to %0d, schedule %0d", shortest, longest, SCHEDULE_CYCLES);
+    $display("cycles between codewords after the first two: %0d to %0d, interface rate %0d", shortest, longest, SCHEDULE_CYCLES);
     if (longest > ALLOWED_CYCLES)
       fail($sformatf("%0d cycles per codeword, more than the %0d allowed", longest, ALLOWED_CYCLES));
     if (longest != SCHEDULE_CYCLES)
-      $display("NOTE the measured %0d cycles per codeword differ from the schedule's %0d", longest, SCHEDULE_CYCLES);
+      $display("NOTE the measured %0d cycles per codeword differ from the interface rate of %0d", longest, SCHEDULE_CYCLES);
     $display("FIGURE cycles_per_codeword %0d", longest);
     snapshot_check(1'b1);
   endtask
