@@ -109,5 +109,9 @@ and the test or run that covers it. Bench runs are named by their
    * - S4
      - The AHB capture flops leave power-up with a random transfer pending.
      - moderate
-     - The capture flag is cleared while both domains are in reset.
-     - four-state simulation, bench ``fab_reset``
+     - The capture flag is cleared while both domains are in reset. A
+       transfer issued while both domains are in reset is dropped with an
+       OKAY response, which :doc:`interface` states.
+     - gate-level runs of sign-off from random and all-ones starts (not run
+       yet), bench ``power_up``. The four-state simulation cannot show this
+       case, since its unknown capture flag resolves to idle.

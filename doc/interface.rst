@@ -120,7 +120,9 @@ Bit    Name      Access  Function
 3      SNAP      W1      take a snapshot of the event counters
 =====  ========  ======  ===============================================
 
-Bits 3 to 1 read as zero, and writing 0 to them does nothing.
+Bits 3 to 1 read as zero, and writing 0 to them does nothing. Bits 31 to 4
+of CTRL and STATUS, and bits 7 to 2 and 31 to 16 of CONFIG, read as zero.
+CONFIG bits 15 to 8 read 32, the number of scan chains.
 
 STATUS fields:
 
@@ -198,7 +200,10 @@ Power-up
 At power-up both resets are active. The capture flops are cleared while both
 domains are in reset, as seen in fab_clk, so a random power-up value never
 becomes a transfer. A transfer captured while only fab_rst_n is active is
-kept and answered as above.
+kept and answered as above. A transfer whose address phase falls while both
+domains are in reset is dropped and completes OKAY with no effect, so the
+bus master must not issue transfers to the slave before fab_rst_n has
+risen at power-up.
 
 Requests that meet
 ------------------
