@@ -54,6 +54,57 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_PNG=$(abspath $@) \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/3_place.picture.log 2>&1
 
+# Stages after placement
+.PHONY: cts route finish gds views
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/views/$(DESIGN_NAME)_ss.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_ff.lib
+
+# Clock tree and timing repair
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
+
+# Global and detailed routing
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
+	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
+
+# Fillers, final database, DEF, netlist and SDC
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/finish.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	$(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
+
+# GDS from the final DEF and the cells' layouts; the SRAMs have none and stay black boxes
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_ARGS = --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_64x28,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    --allow-empty 'fakeram.*'
+
+$(BUILD_DIR)/6_final.gds.stamp: $(BUILD_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/6_final.def flow/gds.py --text "$(KLAYOUT_PYTHON) $(GDS_ARGS)"
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/6_final.def $@ $(GDS_ARGS) 2>&1 | tee $(BUILD_DIR)/6_final.gds.log
+
+# Abstract, parasitics and a timing model at each corner, each corner in a session of its own
+$(BUILD_DIR)/views/ss.stamp $(BUILD_DIR)/views/ff.stamp: $(BUILD_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(SDC_FUNC) tools/tools.mk --text "$(LAYOUT_RUN)"
+
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/views/%.stamp
+	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/$*.log
+
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_place.def

@@ -1,0 +1,136 @@
+# Stage measures
+
+# Return {pin {corner {early late}}} for the rising edge at every register and SRAM clock pin of a clock,
+# in ps; clock gates are no sinks
+proc sink_arrivals {clock corners} {
+    set head "($clock ^) r "
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_property $pin instance] is_clock_gate]} {
+            continue
+        }
+        foreach corner $corners {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                continue
+            }
+            dict set arrivals [get_full_name $pin] $corner [list $early $late]
+        }
+    }
+    return $arrivals
+}
+
+# Print the insertion delay and skew of a clock over its flops and SRAMs at each corner, and return
+# {corner {insertion skew}}. Insertion is the latest late arrival; skew is the spread of the arrivals
+# midway between early and late, so that the derates do not count as skew.
+proc report_tree_spread {clock {corners {ss ff}}} {
+    set arrivals [sink_arrivals $clock $corners]
+    set result {}
+    foreach corner $corners {
+        set latest -1e9
+        set first_mid 1e9
+        set last_mid -1e9
+        set macro_mids {}
+        set count 0
+        dict for {pin times} $arrivals {
+            if {![dict exists $times $corner]} {
+                continue
+            }
+            lassign [dict get $times $corner] early late
+            set mid [expr {($early + $late) / 2}]
+            set latest [expr {max($latest, $late)}]
+            set first_mid [expr {min($first_mid, $mid)}]
+            set last_mid [expr {max($last_mid, $mid)}]
+            set cell [get_property [get_pins $pin] instance]
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+                lappend macro_mids [format %.1f $mid]
+            }
+            incr count
+        }
+        set skew [expr {$last_mid - $first_mid}]
+        set line [format "clock %s at %s: insertion %.1f ps, skew %.1f ps (%.1f to %.1f) over %d sinks" \
+            $clock $corner $latest $skew $first_mid $last_mid $count]
+        if {[llength $macro_mids] > 0} {
+            append line ", SRAMs at [join [lsort -real $macro_mids] { }]"
+        }
+        puts $line
+        dict set result $corner [list $latest $skew]
+    }
+    return $result
+}
+
+# Print the count of standard cells in each threshold flavour, taps and fillers aside, and return the
+# total and the SLVT share
+proc report_vt_share {} {
+    set counts {R 0 L 0 SL 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+            dict incr counts $vt
+            incr total
+        }
+    }
+    set share [expr {100.0 * [dict get $counts SL] / $total}]
+    puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $total [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+    return [list $total $share]
+}
+
+# Write the stage's figures: setup and hold at both corners, the tree, threshold shares, the lines
+# given in extra and the run time
+proc report_stage {stage started {extra {}}} {
+    set reports $::env(BUILD_DIR)/reports
+    file mkdir $reports
+    set summary [open $reports/$stage.summary.rpt w]
+    set lines {}
+    foreach {check side corner} {setup max ss hold min ff setup max ff hold min ss} {
+        lappend lines [format "%s at %s: worst %.1f ps, total %.1f ps" $check $corner \
+            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
+    foreach clock {core_clk fab_clk} {
+        dict for {corner figures} [report_tree_spread $clock] {
+            lappend lines [format "%s at %s: insertion %.1f ps, skew %.1f ps" $clock $corner {*}$figures]
+        }
+    }
+    lassign [report_vt_share] total share
+    lappend lines [format "cells %d, SLVT %.1f%%" $total $share]
+    lappend lines {*}$extra
+    lappend lines [format "runtime %d s" [expr {[clock seconds] - $started}]]
+    foreach line $lines {
+        puts "$stage: $line"
+        puts $summary $line
+    }
+    close $summary
+    report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
+    report_checks -corner ff -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/$stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+    report_design_area >> $reports/$stage.limits.rpt
+}
+
+# Repair setup and hold at both corners with SLVT barred. Where setup still misses, free the SLVT
+# cells that no other bar names, repair again and bar them once more; stop if SLVT then holds over
+# its share of the cells.
+proc repair_with_slvt {slvt_limit args} {
+    repair_timing -setup -hold {*}$args
+    if {[worst_slack -max -corner ss] < 0} {
+        set freed {}
+        foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+            set name [get_name $cell]
+            if {![regexp {x1p|xp|^DFFHQ|^DFFLQ|^DFFASRHQN|^DHL|^DLL|^SDFL|^ICG} $name]} {
+                lappend freed $cell
+            }
+        }
+        puts "repair: setup still misses, SLVT freed for [llength $freed] cells"
+        unset_dont_use $freed
+        repair_timing -setup -hold {*}$args
+        set_dont_use $freed
+    }
+    lassign [report_vt_share] total share
+    if {$share > $slvt_limit} {
+        error [format "repair: SLVT holds %.1f%% of the cells, over %.0f%%" $share $slvt_limit]
+    }
+}

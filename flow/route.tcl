@@ -1,0 +1,40 @@
+# Routing of giau_pacd
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/measures.tcl
+set started [clock seconds]
+set build $::env(BUILD_DIR)
+read_db $build/4_cts.odb
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set reports $build/reports
+file mkdir $reports
+
+# Route signals and clocks globally on M2 to M7, under the M8 and M9 supply straps
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -verbose -congestion_report_file $reports/5_global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route $started
+
+# Repair on the global routes, then route the nets that the repair touched again
+repair_with_slvt 28 -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_global_route_repaired $started
+write_db $build/5_global_route.odb
+
+# Route in detail. The result depends on the thread count, so it stays at 8 for every run.
+set_thread_count 8
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+write_db $build/5_route.odb
+write_def $build/5_route.def
+puts "route: wrote $build/5_route.odb"
+
+# Reports on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_route $started [list "router violations [detailed_route_num_drvs]"]
