@@ -12,3 +12,6 @@ EQUIV_RUN = bash tools/equiv.sh
 
 # Four-state simulation with Poppy
 SIM_RUN = poppy sim
+
+# The same, held to four threads for the scan shift run
+SIM_RUN_4_THREADS = $(SIM_RUN) --threads 4 --build-threads 4
