@@ -18,7 +18,7 @@ SHELL = /bin/bash
 STAMP = python3 flow/stamp.py
 LAYOUT_SCRIPTS = flow/libraries.tcl flow/scan.tcl tools/tools.mk
 
-.PHONY: synth equiv floorplan place early check-floorplan FORCE
+.PHONY: synth equiv floorplan place early check-floorplan scan-shift FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -112,6 +112,11 @@ early: $(BUILD_DIR)/3_place.odb
 # Floorplan and scan plan of the placed design
 check-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
+
+# Scan shift through every chain of the laid-out netlist
+SCAN_DEF ?= $(BUILD_DIR)/3_place.def
+scan-shift:
+	bash scripts/scan_shift.sh $(SCAN_DEF)
 
 FORCE:
 
