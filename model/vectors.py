@@ -138,7 +138,18 @@ def drift_frame(position, seed, target=640, iterations=6000):
 
 def random_frames(rng):
     ks = [128] * 16 + [1, 31, 64, 96, 160, 192, 224, 250]
-    return [noisy_frame(pac.bhattacharyya_mask(k), rng.uniform(1.5, 4.0), rng) for k in ks]
+    frames = [noisy_frame(pac.bhattacharyya_mask(k), rng.uniform(1.5, 4.0), rng) for k in ks]
+
+    # Add frames far below the working point, where many paths stay close to the best one, so that a
+    # fault in any path's leaf unit can reach the output
+    frames += [noisy_frame(pac.bhattacharyya_mask(k), rng.uniform(-2.0, 0.5), rng) for k in (256, 256, 224, 192, 128, 96)]
+
+    # Add frames of LLRs of magnitude 0 to 3, where many path metrics tie, so that a change of one
+    # step in any lane's result moves the chosen path
+    for k in (256, 128) * 12:
+        frames.append(Frame(pac.bhattacharyya_mask(k), rng.integers(-3, 4, pac.N).astype(np.int64)))
+    frames += [noisy_frame(pac.bhattacharyya_mask(k), rng.uniform(-1.0, 1.0), rng) for k in (256, 192, 128) * 8]
+    return frames
 
 
 def edge_frames(rng):
