@@ -35,7 +35,7 @@ verdict() {
 }
 
 signoff_function() {
-    signoff run signoff/giau_pacd.toml --only lock,design,bench --out build/signoff/ci_function \
+    signoff run signoff/giau_pacd.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
         | tee "$LOGS/signoff_function.out"
     verdict "$LOGS/signoff_function.out"
 }
@@ -62,6 +62,8 @@ step placed_slack python3 scripts/check_slack.py build/giau_pacd/reports/3_place
 step signoff_early signoff_early
 step floorplan make check-floorplan
 step floorplan_faults bash tests/check_floorplan_faults.sh
+step scan_shift make scan-shift
+step scan_shift_faults bash tests/scan_shift_faults.sh
 step equivalence make equiv THREADS="$THREADS"
 
 echo "ci: failed steps: ${failures[*]:-none}"
