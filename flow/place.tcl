@@ -42,6 +42,10 @@ global_placement -density $density
 # Stitch 32 chains of at most 540 flops; chains 30 and 31 take the fab_clk flops
 stitch_scan_chains 32 540 2 10.8
 
+# Give every port a buffer of its own, which the later repairs keep
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # Place again for timing with the chains in
 global_placement -timing_driven -density $density
 foreach strip $strips {

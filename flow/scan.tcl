@@ -232,8 +232,8 @@ proc stitch_scan_chains {chain_count chain_limit fab_chains band_height} {
 # Wire one chain from scan_in to scan_out
 proc connect_chain {block chain members} {
     set previous [port_net $block "scan_in\[$chain\]"]
-    set head [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-    scan_buffer $block "scan_in_buffer\[$chain\]" $previous $head
+    set head [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    scan_buffer $block "scan_in_buffer_$chain" $previous $head
     set previous $head
     foreach inst $members {
         set input [$inst findITerm SI]
@@ -262,5 +262,5 @@ proc connect_chain {block chain members} {
             $pin disconnect
         }
     }
-    scan_buffer $block "scan_out_buffer\[$chain\]" $previous $tail
+    scan_buffer $block "scan_out_buffer_$chain" $previous $tail
 }
