@@ -24,7 +24,6 @@ global_connect
 check_placement -verbose
 
 # Check the routing with the fillers in
-set_thread_count 8
 drt::check_drc -output_file $reports/6_final.drc.rpt
 
 # Final database, DEF and netlist

@@ -13,7 +13,8 @@ set_wire_rc -clock -layer M5
 set reports $build/reports
 file mkdir $reports
 
-# Route signals and clocks globally on M2 to M7, under the M8 and M9 supply straps
+# Route signals and clocks globally on M2 to M7, under the M8 and M9 supply straps. Global routing
+# ends the run if it leaves overflow, before any detailed routing is spent on it.
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -verbose -congestion_report_file $reports/5_global_route.congestion.rpt
 estimate_parasitics -global_routing
