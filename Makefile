@@ -83,6 +83,8 @@ $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
 
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.odb ;
+
 # GDS from the final DEF and the cells' layouts; the SRAMs have none and stay black boxes
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_ARGS = --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
