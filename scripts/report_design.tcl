@@ -1,0 +1,100 @@
+# Layout and views of one corner
+
+set platform $::env(PLATFORM_DIR)
+set corner [string toupper $::env(REPORT_CORNER)]
+set def_file $::env(REPORT_DEF)
+set spef_file [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+set sdc_file $::env(SDC_FUNC)
+suppress_message STA 1212
+
+# Refuse missing or stale inputs
+if {$corner ni {SS FF}} {
+    error "REPORT_CORNER is $corner, not SS or FF"
+}
+foreach file [list $def_file $sdc_file {*}$spef_file] {
+    if {![file isfile $file]} {
+        error "no file $file"
+    }
+}
+if {$spef_file ne "" && [file mtime $spef_file] < [file mtime $def_file]} {
+    error "$spef_file is older than $def_file, so it was extracted from another layout"
+}
+
+# Read the technology, the cells of three thresholds and the SRAMs
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_64x28}
+foreach macro $sram_masters {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Read the corner's Liberty; the SRAMs have one view, which serves both corners
+foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $sram_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_def $def_file
+set_operating_conditions -analysis_type on_chip_variation
+
+# Find the buffers and inverters between a clock port and its sinks, through clock gates, and return
+# {cells levels}, with levels the number of fan-out levels that hold a buffer or inverter
+proc clock_tree_cells {port} {
+    set cells {}
+    set levels 0
+    set level [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+    while {[llength $level] > 0} {
+        set next {}
+        set repeated 0
+        foreach load [get_pins -quiet -of_objects $level -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_lib_cells -of_objects $cell]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                lappend cells $cell
+                set repeated 1
+            } elseif {![get_property $cell is_clock_gate]} {
+                continue
+            }
+            lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+        incr levels $repeated
+        set level $next
+    }
+    return [list $cells $levels]
+}
+
+# Read the constraints, with propagated clocks once the tree is built, then the parasitics, or estimate
+# them from the placement. The SPEF comes after the SDC, because a port load set after it is timed
+# without the parasitics.
+proc read_constraints {sdc spef built} {
+    set ::clock_tree_built $built
+    read_sdc $sdc
+    if {$built} {
+        foreach clock [all_clocks] {
+            set_propagated_clock $clock
+        }
+    }
+    if {$spef ne ""} {
+        set divider [lindex [exec grep -m 1 {^\*DIVIDER} $spef] 1]
+        sta::set_path_divider $divider
+        read_spef $spef
+        sta::set_path_divider /
+        set source "extracted, $spef"
+    } else {
+        source $::platform/setRC.tcl
+        estimate_parasitics -placement
+        set source "estimated from the placement, no SPEF given"
+    }
+    with_output_to_variable annotation report_parasitic_annotation
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+        set missing unknown
+    }
+    return "$source, $missing drivers unannotated"
+}
