@@ -126,3 +126,22 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Clock tree, threshold share and metric loop reports, on the routed design once there is one, with the
+# parasitics of the last sign-off run beside it
+REPORT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_place.def)
+SIGNOFF_SPEF = $(if $(filter $(BUILD_DIR)/6_final.def,$(REPORT_DEF)),$(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef))
+REPORT_SPEF_SS ?= $(call SIGNOFF_SPEF,SS)
+REPORT_SPEF_FF ?= $(call SIGNOFF_SPEF,FF)
+.PHONY: clock-report slvt-share metric-loop
+
+clock-report:
+	bash scripts/clock_report.sh $(REPORT_DEF) $(if $(REPORT_SPEF_SS),--spef-ss $(REPORT_SPEF_SS)) $(if $(REPORT_SPEF_FF),--spef-ff $(REPORT_SPEF_FF))
+
+slvt-share:
+	python3 scripts/slvt_share.py $(REPORT_DEF)
+
+metric-loop:
+	mkdir -p build/reports
+	REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl \
+	    2>&1 | tee build/reports/metric_loop_SS.log
