@@ -26,20 +26,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 1.6:1 die whose core holds cells and macros at 63%: solve (1.6 h - 2 m) (h - 2 m) = core for
-# the die height h with a margin m
-set utilization 0.63
-set aspect 1.6
+# Fix the outline at RTL freeze. The frozen netlist has 9,656 um2 of cells with scan and 14,029 um2
+# of macros, so a 1.6:1 die of 251.424 x 157.140 um, with a 2.16 um margin, gives a core of
+# 247.104 x 152.820 um at 62.7%. The core height is a whole number of rows, and the die width a
+# multiple of 0.432 um, the common step of sites and M5 tracks.
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(5.2 * $margin + sqrt(27.04 * $margin * $margin - 6.4 * (4 * $margin * $margin - $core_target))) / 3.2}]
-
-# Snap the core height to an even number of rows and the die width to 0.432 um, the common step of
-# sites and M5 tracks, keeping the die at 1.6:1
-set core_height [expr {ceil(($die_height - 2 * $margin) / 0.54) * 0.54}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round($aspect * $die_height / 0.432) * 0.432 - 2 * $margin}]
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width 251.424
+set die_height 157.140
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_left $margin
 set core_bottom $margin
 set core_right [format %.3f [expr {$margin + $core_width}]]

@@ -4,10 +4,14 @@ include = "signoff/giau_pacd.limits.toml"
 design = "design.json"
 patience = 2
 
+# The build folder; a run on a saved copy of a layout passes -D layout=FOLDER
+[vars]
+layout = "build/giau_pacd"
+
 [files]
-synth = "build/giau_pacd/1_synth.v"
-def = "build/giau_pacd/6_final.def"
-gds = "build/giau_pacd/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
