@@ -1,4 +1,4 @@
-# Stage measures
+# Stage measures and repair
 
 # Return {pin {corner {early late}}} for the rising edge at every register and SRAM clock pin of a clock,
 # in ps; clock gates are no sinks
