@@ -40,3 +40,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[24]", "s_axis_tdata[25]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "bits 31 to 24 of an ingress beat carry no LLR and are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word addressed, and a transfer is told from idle by htrans bit 1 alone (NONSEQ and SEQ act alike)"
+
+# Reset pins, each into its own domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and enters core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.stage1"]
+modes = ["func"]
+reason = "fab_rst_n is asynchronous and enters fab_clk through a two-flop synchronizer"
+
+# Control levels and handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_enable", "u_cdc.request", "u_cdc.acknowledge", "core_rst"]
+reason = "ENABLE, the three handshake requests and acknowledges, and the core reset seen in fab_clk pass two-flop synchronizers"
+
+# Handshake payloads, held while their request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.commit_payload"]
+to = ["u_cdc.staged_mask"]
+reason = "the commit payload is loaded only while request and acknowledge are low and is held until the core has taken it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_counters"]
+to = ["u_ahb.counter", "u_ahb.ahb_hrdata"]
+reason = "the snapshot payload is held from the core's acknowledge until the request falls, and fab_clk takes it on the synchronized acknowledge"
