@@ -35,7 +35,7 @@ verdict() {
 }
 
 signoff_function() {
-    signoff run signoff/giau_pacd.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
+    signoff run signoff/giau_pacd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
         | tee "$LOGS/signoff_function.out"
     verdict "$LOGS/signoff_function.out"
 }
@@ -55,14 +55,14 @@ step bench_other_size bash tests/run_bench.sh --other-size
 step four_state bash tests/four_state.sh
 step signoff_function signoff_function
 
-# Flow at full size, as far as it goes
-step flow make place THREADS="$THREADS"
-step slack_cases bash tests/check_slack_cases.sh
-step placed_slack python3 scripts/check_slack.py build/giau_pacd/reports/3_place.summary.rpt signoff/pending
+# Flow at full size through detailed routing
+step flow make finish THREADS="$THREADS"
+step routed_cases bash tests/check_routed_cases.sh
+step routed python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt build/giau_pacd/5_route.log signoff/pending
 step signoff_early signoff_early
 step floorplan make check-floorplan
 step floorplan_faults bash tests/check_floorplan_faults.sh
-step scan_shift make scan-shift
+step scan_shift make scan-shift SCAN_DEF=build/giau_pacd/6_final.def
 step scan_shift_faults bash tests/scan_shift_faults.sh
 step equivalence make equiv THREADS="$THREADS"
 
