@@ -65,3 +65,14 @@ and the reasoning.
      - not run
      - not run
      - 24,196
+   * - :doc:`r05_first_route`
+     - b57a17e
+     - 1
+     - GDS
+     - 64,541
+     - +21.2
+     - 0.0
+     - +9.3 at FF
+     - 3, then 0
+     - 0
+     - 10,620
