@@ -71,7 +71,8 @@ and the test or run that covers it. Bench runs are named by their
      - moderate
      - 12,000 buffers budgeted, bank channels sized for them, SRAM clock pins
        joined ahead of the flops.
-     - first full pass (placed cell count and FF hold slack in ``runs/``)
+     - first full pass (run 5 in ``runs/``): 74,727 placed cells with
+       about 3,500 hold buffers, and hold met at FF with 9.3 ps to spare
    * - R8
      - SDFL captures on the falling edge, so a flop swapped to it halves the
        metric loop's time.
