@@ -145,3 +145,10 @@ metric-loop:
 	mkdir -p build/reports
 	REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl \
 	    2>&1 | tee build/reports/metric_loop_SS.log
+
+# Whole sign-off of the layout, then the project's own reports of the targets it does not measure
+.PHONY: signoff
+signoff: $(BUILD_DIR)/6_final.gds views
+	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) clock-report metric-loop slvt-share check-floorplan
+	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/6_final.def

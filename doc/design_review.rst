@@ -113,6 +113,6 @@ and the test or run that covers it. Bench runs are named by their
      - The capture flag is cleared while both domains are in reset. A
        transfer issued while both domains are in reset is dropped with an
        OKAY response, which :doc:`interface` states.
-     - gate-level runs of sign-off from random and all-ones starts (not run
-       yet), bench ``power_up``. The four-state simulation cannot show this
-       case, since its unknown capture flag resolves to idle.
+     - gate-level runs of sign-off from random and all-ones starts (passed
+       in run 6), bench ``power_up``. The four-state simulation cannot show
+       this case, since its unknown capture flag resolves to idle.

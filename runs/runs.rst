@@ -76,3 +76,14 @@ and the reasoning.
      - 3, then 0
      - 0
      - 10,620
+   * - :doc:`r06_first_signoff`
+     - b57a17e
+     - 1
+     - sign-off
+     - 64,529
+     - +24.9
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 10,620
