@@ -474,10 +474,21 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1, long side horizontal, whose core holds
-the synthesized cells with scan and the 12 macros at 63% utilization. The
-plan's estimate was about 10,700 um2 of cells and 14,030 um2 of macros, a core
-of about 250 x 157 um. The figures are replaced by those of the frozen
-netlist at RTL freeze.
+the synthesized cells with scan and the 12 macros at 63% utilization. It was
+fixed at RTL freeze from the frozen netlist, whose cells take 9,656 um2 after
+the scan swap and whose macros take 14,029 um2. A core of 37,762 um2 holds
+them at 62.7%.
+
+============  =====================  ============
+Outline       Size (um)              Area (um2)
+============  =====================  ============
+Die           251.424 x 157.140      39,509
+Core          247.104 x 152.820      37,762
+============  =====================  ============
+
+The core lies 2.16 um inside the die on every side. Its height is a whole
+number of 0.27 um rows, and the die width is a multiple of 0.432 um, the
+common step of sites and M5 tracks.
 
 =================  ===============  =====  ========================================
 Macro              Size (um)        Count  Place
