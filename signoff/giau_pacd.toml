@@ -85,3 +85,17 @@ scheme = "qualified"
 from = ["u_cdc.snap_counters"]
 to = ["u_ahb.counter", "u_ahb.ahb_hrdata"]
 reason = "the snapshot payload is held from the core's acknowledge until the request falls, and fab_clk takes it on the synchronized acknowledge"
+
+# Bumps at a 50 um pitch for each rail, the VSS grid offset by half a pitch both ways. Each feeds
+# the M9 strap of its net nearest to it.
+[power]
+sources.VDD = [
+    ["M9", 21.06, 25.0], ["M9", 75.06, 25.0], ["M9", 129.06, 25.0], ["M9", 172.26, 25.0], ["M9", 226.26, 25.0],
+    ["M9", 21.06, 75.0], ["M9", 75.06, 75.0], ["M9", 129.06, 75.0], ["M9", 172.26, 75.0], ["M9", 226.26, 75.0],
+    ["M9", 21.06, 125.0], ["M9", 75.06, 125.0], ["M9", 129.06, 125.0], ["M9", 172.26, 125.0], ["M9", 226.26, 125.0],
+]
+sources.VSS = [
+    ["M9", 48.06, 50.0], ["M9", 102.06, 50.0], ["M9", 145.26, 50.0], ["M9", 199.26, 50.0], ["M9", 242.46, 50.0],
+    ["M9", 48.06, 100.0], ["M9", 102.06, 100.0], ["M9", 145.26, 100.0], ["M9", 199.26, 100.0], ["M9", 242.46, 100.0],
+    ["M9", 48.06, 150.0], ["M9", 102.06, 150.0], ["M9", 145.26, 150.0], ["M9", 199.26, 150.0], ["M9", 242.46, 150.0],
+]
