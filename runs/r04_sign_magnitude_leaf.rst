@@ -16,5 +16,5 @@ Placed cell area            25,001 um2  24,196 um2
 Die                         (not kept)  251.4 x 157.1 um
 ==========================  ==========  ==========
 
-This meets the first milestone's bound of -45 ps. The clock tree, hold
+This is within 5% of the period (-45 ps). The clock tree, hold
 repair, routing and timing repair have not been run.
