@@ -49,3 +49,18 @@ SRAMs on the west edge. ``record`` needs a first run with ``--record``.
 The DRC deck ran on a sample of 84 of the die's 416 windows, as sign-off
 does for a design of this size. The SRAMs have no layout in the kit, so DRC
 and LVS took them as black boxes from their LEF pins.
+
+IR drop at the bump points
+--------------------------
+
+The configuration then took feed points on the M9 straps at a 50 um pitch
+for each rail, VSS offset half a pitch from VDD, as the plan asks. An ``ir``
+run on the same layout (run ir_snap1) gave 4.44% on VDD and 7.37% on VSS,
+both worst at the ingress SRAMs. The power report books each of them at
+3.09 mW from Liberty, nearly all of it internal power of the clock pin, to
+which the limits add 0.3 mW, so the check draws ten times the 0.3 mW that the
+statement of work assumes for such a macro. Each draws its current through
+M4 pin strips tapped only where three M5 straps cross it, through single V4
+cuts. Denser M5 straps over the SRAMs, bump points nearer the west edge and
+gating the ingress SRAM clocks while idle are the next steps; none has been
+run.
