@@ -87,20 +87,28 @@ Words                      Content             Format
 The expected words are the model's output, not the transmitted message, so
 frames that the decoder gets wrong are still exact tests.
 
-=======================  ====  ======  =====================================================
-Set                      SURV  Frames  Content
-=======================  ====  ======  =====================================================
-``random.hex``           2     24      K = 128 and eight other K, 1.5 to 4 dB
-``k0_k256.hex``          2     7       K = 0 and K = 256, one K = 256 frame saturated
-``saturated.hex``        2     15      LLRs of +31, -31 and -32 only, long frozen runs,
-                                       three frames that need the spread guard
-``mixed_k.hex``          2     12      twelve different K from 0 to 256, for mask commits
-``workload.hex``         2     16      one K = 128 mask at 2.5 dB
-``clash.hex``            2     16      frames with the most distinct stage-32 slots in the
-                                       g16 calls, K = 256
-``surv1_random.hex``     1     24      the frames of ``random.hex``
-``surv1_workload.hex``   1     16      the frames of ``workload.hex``
-=======================  ====  ======  =====================================================
+=========================  ====  ======  =====================================================
+Set                        SURV  Frames  Content
+=========================  ====  ======  =====================================================
+``random.hex``             1     78      K = 128 and eight other K, 1.5 to 4 dB; 30 frames
+                                         of K = 96 to 256 at -2 to 1 dB; 24 frames of LLRs
+                                         from -3 to 3, where many paths stay close
+``k0_k256.hex``            1     7       K = 0 and K = 256, one K = 256 frame saturated
+``saturated.hex``          1     15      LLRs of +31, -31 and -32 only, long frozen runs
+``mixed_k.hex``            1     12      twelve different K from 0 to 256, for mask commits
+``workload.hex``           1     16      one K = 128 mask at 2.5 dB
+``clash.hex``              1     16      frames with the most distinct stage-32 slots in the
+                                         g16 calls, K = 256
+``surv2_random.hex``       2     78      the frames of ``random.hex``
+``surv2_k0_k256.hex``      2     7       the frames of ``k0_k256.hex``
+``surv2_saturated.hex``    2     15      the frames of ``saturated.hex``, three of which
+                                         need the spread guard
+``surv2_workload.hex``     2     16      the frames of ``workload.hex``
+=========================  ====  ======  =====================================================
+
+The main sets are at the built size, ``SURV = 1``, and the ``surv2_`` sets
+serve the second bench top at ``SURV = 2``. With one survivor a state there
+is no slot 1, so the spread guard acts only in ``surv2_saturated.hex``.
 
 The frames of ``clash.hex`` are picked from 480 random frames. The model
 follows the stage-32 pointers of every path through the bit steps, sets them
