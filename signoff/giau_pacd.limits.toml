@@ -99,3 +99,19 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 1200
+
+# Outline fixed at RTL freeze: die 251.424 x 157.140 um, 1.6:1, long side horizontal
+[[goal]]
+figure = "die_area_um2"
+min = 39500
+max = 39510
+
+[[goal]]
+figure = "die_width_um"
+min = 251.42
+max = 251.43
+
+[[goal]]
+figure = "die_height_um"
+min = 157.13
+max = 157.15
