@@ -224,6 +224,7 @@ module giau_pacd
   // Ingress
   pacd_ingress u_ingress (
     .clk           (core_clk),
+    .test_enable   (scan_en),
     .rst           (core_rst),
     .port_close    (core_close),
     .enable        (core_enable),
@@ -375,6 +376,7 @@ module giau_pacd
     .SURV (SURV)
   ) u_banks (
     .clk         (decoder_clk),
+    .test_enable (scan_en),
     .rst         (core_rst),
     .bank_ce     (bank_ce),
     .bank_we     (bank_we),
@@ -398,6 +400,7 @@ module giau_pacd
     .SURV (SURV)
   ) u_decisions (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .rst   (core_rst),
     .we    (dec_we),
     .sel   (dec_sel),

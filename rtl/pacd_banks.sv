@@ -6,6 +6,7 @@ module pacd_banks #(
   localparam int CW = (SURV == 2) ? 2 : 1
 ) (
   input  logic                       clk,
+  input  logic                       test_enable,
   input  logic                       rst,
 
   // Bank ports
@@ -47,6 +48,7 @@ module pacd_banks #(
   for (genvar b = 0; b < 8; b++) begin : g_bank
     pacd_sram_64x256 u_sram (
       .clk    (clk),
+      .test_enable (test_enable),
       .ce_in  (bank_ce[b]),
       .we_in  (bank_we[b]),
       .addr_in(bank_addr[b]),

@@ -7,6 +7,7 @@ module pacd_decisions #(
   localparam int USED = NPATH * CW
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        we,
   input  logic        sel,
@@ -67,6 +68,7 @@ module pacd_decisions #(
   for (genvar n = 0; n < 2; n++) begin : g_sram
     pacd_sram_256x64 u_sram (
       .clk     (clk),
+      .test_enable (test_enable),
       .ce_in   (sram_ce[n]),
       .we_in   (sram_we[n]),
       .addr_in (sram_addr[n]),

@@ -2,6 +2,7 @@
 
 module pacd_ingress (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         port_close,
   input  logic         enable,
@@ -265,6 +266,7 @@ module pacd_ingress (
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     pacd_sram_64x28 u_sram (
       .clk     (clk),
+      .test_enable (test_enable),
       .ce_in   (sram_ce[b]),
       .we_in   (sram_we[b]),
       .addr_in (sram_addr[b]),

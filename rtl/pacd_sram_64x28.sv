@@ -2,6 +2,7 @@
 
 module pacd_sram_64x28 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce_in,
   input  logic        we_in,
   input  logic [5:0]  addr_in,
@@ -9,12 +10,22 @@ module pacd_sram_64x28 (
   output logic [27:0] rd_out
 );
 
+  logic macro_clk;
+
+  // Clock the macro only on the cycles on which it reads or writes; scan shift opens the gate
+  pacd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce_in),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x28 u_macro (
     .rd_out  (rd_out),
     .addr_in (addr_in),
     .we_in   (we_in),
     .wd_in   (wd_in),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in)
   );
 

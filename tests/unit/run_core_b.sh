@@ -18,7 +18,9 @@ sources_tree=(
   "$root/rtl/pacd_pkg.sv"
   "$root/rtl/pacd_tree.sv"
   "$root/rtl/pacd_banks.sv"
+  "$root/rtl/pacd_clock_gate.sv"
   "$root/rtl/pacd_sram_64x256.sv"
+  "$root/tb/models/ICGx2_ASAP7_75t_R.sv"
   "$root/tb/models/fakeram7_64x256.sv"
 )
 sources_control=(

@@ -87,8 +87,8 @@ rtl="rtl"
 models="tb/models"
 
 report "lint"
-lint pacd_ingress - $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv $models/fakeram7_64x28.sv
-lint pacd_decisions "1 2" $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv $models/fakeram_256x64.sv
+lint pacd_ingress - $rtl/pacd_clock_gate.sv $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv $models/ICGx2_ASAP7_75t_R.sv $models/fakeram7_64x28.sv
+lint pacd_decisions "1 2" $rtl/pacd_clock_gate.sv $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv $models/ICGx2_ASAP7_75t_R.sv $models/fakeram_256x64.sv
 lint pacd_traceback "1 2" $rtl/pacd_traceback.sv
 lint pacd_ahb "1 2" $rtl/pacd_ahb.sv
 lint pacd_cdc - $rtl/pacd_sync.sv $rtl/pacd_cdc.sv
@@ -96,7 +96,7 @@ lint pacd_clock_gate - $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv
 lint giau_pacd "1 2" -f $rtl/files.f $models/fakeram7_64x28.sv $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv
 
 report "ingress bench"
-if compile ingress tb_ingress $rtl/pacd_sync.sv $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv \
+if compile ingress tb_ingress $rtl/pacd_sync.sv $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv $rtl/pacd_sram_64x28.sv $rtl/pacd_ingress.sv \
     $models/fakeram7_64x28.sv "$bench/tb_ingress.sv"; then
   run ingress 1
   run ingress 2
@@ -105,7 +105,7 @@ fi
 
 for surv in 1 2; do
   report "traceback bench, SURV=$surv"
-  if compile traceback$surv tb_traceback -GSURV=$surv $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv \
+  if compile traceback$surv tb_traceback -GSURV=$surv $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv \
       $rtl/pacd_traceback.sv $models/fakeram_256x64.sv "$bench/tb_traceback.sv"; then
     run traceback$surv 1
     run traceback$surv 2

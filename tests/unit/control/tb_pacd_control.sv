@@ -161,6 +161,7 @@ module tb_pacd_control;
     .SURV(SURV)
   ) u_banks (
     .clk        (clk),
+    .test_enable(1'b0),
     .rst        (rst),
     .bank_ce    (bank_ce),
     .bank_we    (bank_we),

@@ -12,6 +12,7 @@ module tb_ingress;
   logic         rst = 1'b1;
   logic         enable = 1'b1;
   logic [255:0] staged_mask = '0;
+  logic         test_enable = 1'b0;
   logic [31:0]  s_axis_tdata = '0;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;

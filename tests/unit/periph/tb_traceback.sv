@@ -37,6 +37,7 @@ module tb_traceback;
 
   pacd_decisions #(.SURV(SURV)) u_decisions (
     .clk   (clk),
+    .test_enable (1'b0),
     .rst   (rst),
     .we    (we),
     .sel   (wsel),

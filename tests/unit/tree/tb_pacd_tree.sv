@@ -87,6 +87,7 @@ module tb_pacd_tree;
     .SURV(SURV)
   ) dut_banks (
     .clk        (clk),
+    .test_enable(1'b0),
     .rst        (rst),
     .bank_ce    (bank_ce),
     .bank_we    (bank_we),
