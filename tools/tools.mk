@@ -10,6 +10,9 @@ LAYOUT_RUN = laypnr -exit
 # BUILD_DIR, RTL_LIST, PLATFORM_DIR and THREADS and writes BUILD_DIR/equiv
 EQUIV_RUN = bash tools/equiv.sh
 
+# The same for the routed netlist BUILD_DIR/6_final.v, with scan_en held low; writes BUILD_DIR/equiv_final
+EQUIV_FINAL_RUN = bash tools/equiv.sh --final
+
 # Four-state simulation with Poppy
 SIM_RUN = poppy sim
 
