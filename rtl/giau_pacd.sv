@@ -399,17 +399,17 @@ module giau_pacd
   pacd_decisions #(
     .SURV (SURV)
   ) u_decisions (
-    .clk   (core_clk),
+    .clk         (core_clk),
     .test_enable (scan_en),
-    .rst   (core_rst),
-    .we    (dec_we),
-    .sel   (dec_sel),
-    .waddr (dec_addr),
-    .wdata (decision_word),
-    .re    (dec_re),
-    .rsel  (dec_rsel),
-    .raddr (dec_raddr),
-    .rdata (dec_rdata)
+    .rst         (core_rst),
+    .we          (dec_we),
+    .sel         (dec_sel),
+    .waddr       (dec_addr),
+    .wdata       (decision_word),
+    .re          (dec_re),
+    .rsel        (dec_rsel),
+    .raddr       (dec_raddr),
+    .rdata       (dec_rdata)
   );
 
   // Traceback and egress

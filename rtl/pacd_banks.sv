@@ -47,13 +47,13 @@ module pacd_banks #(
   // Banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
     pacd_sram_64x256 u_sram (
-      .clk    (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .ce_in  (bank_ce[b]),
-      .we_in  (bank_we[b]),
-      .addr_in(bank_addr[b]),
-      .wd_in  (bank_wdata[b]),
-      .rd_out (bank_rdata[b])
+      .ce_in       (bank_ce[b]),
+      .we_in       (bank_we[b]),
+      .addr_in     (bank_addr[b]),
+      .wd_in       (bank_wdata[b]),
+      .rd_out      (bank_rdata[b])
     );
   end
 

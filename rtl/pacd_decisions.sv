@@ -67,13 +67,13 @@ module pacd_decisions #(
 
   for (genvar n = 0; n < 2; n++) begin : g_sram
     pacd_sram_256x64 u_sram (
-      .clk     (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .ce_in   (sram_ce[n]),
-      .we_in   (sram_we[n]),
-      .addr_in (sram_addr[n]),
-      .wd_in   (sram_wdata),
-      .rd_out  (sram_rdata[n])
+      .ce_in       (sram_ce[n]),
+      .we_in       (sram_we[n]),
+      .addr_in     (sram_addr[n]),
+      .wd_in       (sram_wdata),
+      .rd_out      (sram_rdata[n])
     );
   end
 

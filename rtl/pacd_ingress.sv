@@ -265,13 +265,13 @@ module pacd_ingress (
   // Instantiate the ping-pong buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     pacd_sram_64x28 u_sram (
-      .clk     (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .ce_in   (sram_ce[b]),
-      .we_in   (sram_we[b]),
-      .addr_in (sram_addr[b]),
-      .wd_in   (sram_wdata),
-      .rd_out  (sram_rdata[b])
+      .ce_in       (sram_ce[b]),
+      .we_in       (sram_we[b]),
+      .addr_in     (sram_addr[b]),
+      .wd_in       (sram_wdata),
+      .rd_out      (sram_rdata[b])
     );
   end
 

@@ -12,7 +12,7 @@ module pacd_sram_64x28 (
 
   logic macro_clk;
 
-  // Clock the macro only on the cycles on which it reads or writes; scan shift opens the gate
+  // Gate the macro clock
   pacd_clock_gate u_gate (
     .clk         (clk),
     .enable      (ce_in),

@@ -160,24 +160,24 @@ module tb_pacd_control;
   pacd_banks #(
     .SURV(SURV)
   ) u_banks (
-    .clk        (clk),
-    .test_enable(1'b0),
-    .rst        (rst),
-    .bank_ce    (bank_ce),
-    .bank_we    (bank_we),
-    .bank_addr  (bank_addr),
-    .bank_wdata (bank_wdata),
-    .bank_rdata (bank_rdata),
-    .ptr128     (ptr128),
-    .ptr64      (ptr64),
-    .ptr32      (ptr32),
-    .ptr_b      (ptr_b),
-    .ptr_c      (ptr_c),
-    .step       (step),
-    .choice     (choice),
-    .ptr_init   (ptr_init),
-    .ptr_own    (ptr_own),
-    .ptr128_zero(ptr128_zero)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .rst         (rst),
+    .bank_ce     (bank_ce),
+    .bank_we     (bank_we),
+    .bank_addr   (bank_addr),
+    .bank_wdata  (bank_wdata),
+    .bank_rdata  (bank_rdata),
+    .ptr128      (ptr128),
+    .ptr64       (ptr64),
+    .ptr32       (ptr32),
+    .ptr_b       (ptr_b),
+    .ptr_c       (ptr_c),
+    .step        (step),
+    .choice      (choice),
+    .ptr_init    (ptr_init),
+    .ptr_own     (ptr_own),
+    .ptr128_zero (ptr128_zero)
   );
 
   assign leaf_bits = '0;

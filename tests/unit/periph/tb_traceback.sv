@@ -36,17 +36,17 @@ module tb_traceback;
   always #0.5 clk = !clk;
 
   pacd_decisions #(.SURV(SURV)) u_decisions (
-    .clk   (clk),
+    .clk         (clk),
     .test_enable (1'b0),
-    .rst   (rst),
-    .we    (we),
-    .sel   (wsel),
-    .waddr (waddr),
-    .wdata (wdata),
-    .re    (dec_re),
-    .rsel  (dec_rsel),
-    .raddr (dec_raddr),
-    .rdata (dec_rdata)
+    .rst         (rst),
+    .we          (we),
+    .sel         (wsel),
+    .waddr       (waddr),
+    .wdata       (wdata),
+    .re          (dec_re),
+    .rsel        (dec_rsel),
+    .raddr       (dec_raddr),
+    .rdata       (dec_rdata)
   );
 
   pacd_traceback #(.SURV(SURV)) dut (.*);
