@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,11 +10,12 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_64x28} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins alone
+# Show cells, macros and pins, and for a routed layout the signal and clock wires without the grid
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 set options {}
-foreach {control visible} {
-    Layers/* false Nets/* false Instances/* true
-} {
+foreach {control visible} [list \
+    Layers/* $routed Nets/* $routed Nets/Power false Nets/Ground false Instances/* true] {
     lappend options -display_option [list $control $visible]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE_PNG)
