@@ -6,14 +6,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply pins
+# Core grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that forms the block's supply
+# pins. M8 and M9 carry only power, so their straps are as wide as the deck allows, 2 um, at the
+# 1 um spacing that wide metal needs; each net then covers a third of both layers.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Join M1 to M5 through the M2 rails. A rail via whose M2 ends with the cut breaks the V1
 # corner spacing to signal vias on the next track; along an M2 rail every cut has its end cap.
@@ -27,8 +29,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid: the M5 straps that cross a macro take its M4 supply pins
+# SRAM grid: M5 straps at half the core pitch over each macro, 216 nm wide so that every crossing
+# with an M4 supply pin takes the kit's wide power via of two bar cuts, joined to the core grid's M6
+# and, by stacks as in the core grid, to M8
 define_pdn_grid -name sram -macro -cells $sram_masters -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 
 pdngen

@@ -86,16 +86,16 @@ from = ["u_cdc.snap_counters"]
 to = ["u_ahb.counter", "u_ahb.ahb_hrdata"]
 reason = "the snapshot payload is held from the core's acknowledge until the request falls, and fab_clk takes it on the synchronized acknowledge"
 
-# Bumps at a 50 um pitch for each rail, the VSS grid offset by half a pitch both ways. Each feeds
-# the M9 strap of its net nearest to it.
+# Bumps at a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS offset by half a pitch
+# both ways. Each feeds the M9 strap of its net nearest to its centre, at most 3 um away.
 [power]
 sources.VDD = [
-    ["M9", 21.06, 25.0], ["M9", 75.06, 25.0], ["M9", 129.06, 25.0], ["M9", 172.26, 25.0], ["M9", 226.26, 25.0],
-    ["M9", 21.06, 75.0], ["M9", 75.06, 75.0], ["M9", 129.06, 75.0], ["M9", 172.26, 75.0], ["M9", 226.26, 75.0],
-    ["M9", 21.06, 125.0], ["M9", 75.06, 125.0], ["M9", 129.06, 125.0], ["M9", 172.26, 125.0], ["M9", 226.26, 125.0],
+    ["M9", 24.16, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 174.16, 25.0], ["M9", 222.16, 25.0],
+    ["M9", 24.16, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 174.16, 75.0], ["M9", 222.16, 75.0],
+    ["M9", 24.16, 125.0], ["M9", 72.16, 125.0], ["M9", 126.16, 125.0], ["M9", 174.16, 125.0], ["M9", 222.16, 125.0],
 ]
 sources.VSS = [
-    ["M9", 48.06, 50.0], ["M9", 102.06, 50.0], ["M9", 145.26, 50.0], ["M9", 199.26, 50.0], ["M9", 242.46, 50.0],
-    ["M9", 48.06, 100.0], ["M9", 102.06, 100.0], ["M9", 145.26, 100.0], ["M9", 199.26, 100.0], ["M9", 242.46, 100.0],
-    ["M9", 48.06, 150.0], ["M9", 102.06, 150.0], ["M9", 145.26, 150.0], ["M9", 199.26, 150.0], ["M9", 242.46, 150.0],
+    ["M9", 51.16, 50.0], ["M9", 99.16, 50.0], ["M9", 147.16, 50.0], ["M9", 201.16, 50.0], ["M9", 249.16, 50.0],
+    ["M9", 51.16, 100.0], ["M9", 99.16, 100.0], ["M9", 147.16, 100.0], ["M9", 201.16, 100.0], ["M9", 249.16, 100.0],
+    ["M9", 51.16, 150.0], ["M9", 99.16, 150.0], ["M9", 147.16, 150.0], ["M9", 201.16, 150.0], ["M9", 249.16, 150.0],
 ]
