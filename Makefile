@@ -18,7 +18,7 @@ SHELL = /bin/bash
 STAMP = python3 flow/stamp.py
 LAYOUT_SCRIPTS = flow/libraries.tcl flow/scan.tcl tools/tools.mk
 
-.PHONY: synth equiv floorplan place early check-floorplan scan-shift FORCE
+.PHONY: synth equiv equiv-final floorplan place early check-floorplan scan-shift FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -60,7 +60,9 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
-views: $(BUILD_DIR)/views/$(DESIGN_NAME)_ss.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_ff.lib
+VIEW_COPIES = $(addprefix $(BUILD_DIR)/views/$(DESIGN_NAME),.gds .v _func.sdc _shift.sdc)
+views: $(foreach corner,ss ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef) \
+    $(VIEW_COPIES)
 
 # Clock tree and timing repair
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
@@ -85,6 +87,18 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.odb ;
 
+# Equivalence of the routed netlist and the RTL, with scan shift held off
+equiv-final: $(BUILD_DIR)/6_final.v
+	$(EQUIV_FINAL_RUN) 2>&1 | tee $(BUILD_DIR)/equiv_final.log
+
+# Picture of the routed layout, signal and clock wires without the grid
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 \
+	    PICTURE_WIDTH=900 openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/6_final.picture.log 2>&1
+
+.PHONY: picture
+picture: $(BUILD_DIR)/6_final.png
+
 # GDS from the final DEF and the cells' layouts; the SRAMs have none and stay black boxes
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_ARGS = --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -100,12 +114,27 @@ $(BUILD_DIR)/6_final.gds.stamp: $(BUILD_DIR)/6_final.odb FORCE
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.stamp
 	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/6_final.def $@ $(GDS_ARGS) 2>&1 | tee $(BUILD_DIR)/6_final.gds.log
 
-# Abstract, parasitics and a timing model at each corner, each corner in a session of its own
+# Parasitics and a timing model at each corner, each corner in a session of its own, and the
+# abstract with the slow corner
 $(BUILD_DIR)/views/ss.stamp $(BUILD_DIR)/views/ff.stamp: $(BUILD_DIR)/6_final.odb FORCE
 	@$(STAMP) $@ $< flow/views.tcl $(SDC_FUNC) tools/tools.mk --text "$(LAYOUT_RUN)"
 
-$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/views/%.stamp
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/views/%.stamp
 	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/$*.log
+
+# Merged GDS, final netlist and the constraints of both modes beside them
+$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/views/$(DESIGN_NAME).v: $(BUILD_DIR)/6_final.v
+$(BUILD_DIR)/views/$(DESIGN_NAME)_func.sdc: $(SDC_FUNC)
+$(BUILD_DIR)/views/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT)
+$(VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing models, abstract and parasitics of the views against the routed design
+.PHONY: check-views
+check-views: views
+	bash scripts/check_views.sh --views $(BUILD_DIR)/views --def $(BUILD_DIR)/6_final.def
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
@@ -133,13 +162,17 @@ REPORT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_pl
 SIGNOFF_SPEF = $(if $(filter $(BUILD_DIR)/6_final.def,$(REPORT_DEF)),$(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef))
 REPORT_SPEF_SS ?= $(call SIGNOFF_SPEF,SS)
 REPORT_SPEF_FF ?= $(call SIGNOFF_SPEF,FF)
-.PHONY: clock-report slvt-share metric-loop
+.PHONY: clock-report slvt-share metric-loop clock-gating
 
 clock-report:
 	bash scripts/clock_report.sh $(REPORT_DEF) $(if $(REPORT_SPEF_SS),--spef-ss $(REPORT_SPEF_SS)) $(if $(REPORT_SPEF_FF),--spef-ff $(REPORT_SPEF_FF))
 
 slvt-share:
 	python3 scripts/slvt_share.py $(REPORT_DEF)
+
+clock-gating:
+	mkdir -p build/reports
+	python3 scripts/clock_gating.py $(BUILD_DIR)/6_final.v build/reports/clock_gating.rpt
 
 metric-loop:
 	mkdir -p build/reports
@@ -148,7 +181,8 @@ metric-loop:
 
 # Whole sign-off of the layout, then the project's own reports of the targets it does not measure
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/6_final.gds views
-	signoff run signoff/$(DESIGN_NAME).toml
-	$(MAKE) clock-report metric-loop slvt-share check-floorplan
+	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS)
+	$(MAKE) clock-report metric-loop slvt-share check-floorplan clock-gating check-views equiv-final
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/6_final.def

@@ -65,6 +65,8 @@ step floorplan_faults bash tests/check_floorplan_faults.sh
 step scan_shift make scan-shift SCAN_DEF=build/giau_pacd/6_final.def
 step scan_shift_faults bash tests/scan_shift_faults.sh
 step equivalence make equiv THREADS="$THREADS"
+step equivalence_final make equiv-final THREADS="$THREADS"
+step views make check-views
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
