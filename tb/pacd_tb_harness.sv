@@ -102,6 +102,10 @@ module pacd_tb_harness #(
   bit expect_fourth_edge_beat = 1'b0;
   bit fab_transfer_pending = 1'b0;
 
+  // End of run for monitors bound into the harness
+  bit run_ending = 1'b0;
+  int monitor_failures;
+
   // Records read from the case files
   int record_count;
   int record_k [MAX_RECORDS];
@@ -2048,6 +2052,12 @@ module pacd_tb_harness #(
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs();
+
+    // Give the bound monitors two cycles for their own end-of-run checks
+    run_ending = 1'b1;
+    core_wait(2);
+    errors += monitor_failures;
+
     $display("%0d codewords checked, %0d beats sent, %0d frame errors, %0d core cycles", done_count, beats_accepted, frame_error_count, core_cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -22,7 +22,7 @@ fi
 echo "four-state: simulating $FILES with seed $SEED"
 start=$SECONDS
 # shellcheck disable=SC2086
-$SIM_RUN -f "$FILES" tb/models/*.sv tb/pacd_tb_harness.sv tb/pacd_tb.sv \
+$SIM_RUN -f "$FILES" tb/models/*.sv tb/pacd_tb_harness.sv tb/pacd_tb_sram_checks.sv tb/pacd_tb.sv \
   --top pacd_tb --seed "$SEED" +test=xcheck +period_ns=0.909 > "$LOG" 2>&1
 status=$?
 last=$(grep -v '^\s*$' "$LOG" | tail -1)

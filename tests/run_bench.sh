@@ -8,7 +8,7 @@ BUILD=${BUILD:-build/bench}
 THREADS=${THREADS:-8}
 PERIOD_NS=0.909
 BUDGET_S=40
-BENCH_FILES=(tb/pacd_tb_harness.sv)
+BENCH_FILES=(tb/pacd_tb_harness.sv tb/pacd_tb_sram_checks.sv)
 MODELS=(tb/models/*.sv)
 
 RUNS=(
@@ -35,6 +35,12 @@ OTHER_SIZE_RUNS=(
   "+test=counters +seed=16"
   "+test=power_up +seed=17"
   "+test=saturated +seed=18"
+)
+
+# Fault cases, each with a line that its log must hold
+FAULT_RUNS=(
+  "+test=workload +break=sram_gate|macro clock edge with ce_in 0"
+  "+test=workload +break=sram_hold|which was not read on the last core_clk edge"
 )
 
 failures=0
@@ -87,6 +93,28 @@ run() {
   RUN_SECONDS=$elapsed
 }
 
+# Run one fault case, which must fail with its line
+run_fault() {
+  local top=$1
+  local plusargs=${2%%|*}
+  local expected=${2#*|}
+  local name
+  name=$(echo "$plusargs" | sed -e 's/+//g' -e 's/ /,/g')
+  local log=$BUILD/logs/$top.$name.log
+  local start elapsed status
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$BUILD/$top/$top" $plusargs "+period_ns=$PERIOD_NS" +verilator+quiet > "$log" 2>&1
+  status=$?
+  elapsed=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ $status -ne 0 ] && grep -q -F -- "$expected" "$log" && ! grep -q '^BENCH PASS' "$log"; then
+    printf '%-34s %6.2f s  fails as it must: %s\n' "$top $name" "$elapsed" "$(grep -m 1 -F -- "$expected" "$log")"
+  else
+    printf '%-34s %6.2f s  FAIL, the fault was not caught (exit %d), see %s\n' "$top $name" "$elapsed" "$status" "$log"
+    failures=$((failures + 1))
+  fi
+}
+
 # Take only the other size when asked, since sign-off runs the main bench itself
 only_other_size=0
 if [ "${1:-}" = "--other-size" ]; then
@@ -106,6 +134,9 @@ if [ "$(echo "$total > $BUDGET_S" | bc)" -eq 1 ]; then
   echo "pacd_tb: runs exceed the time budget"
   failures=$((failures + 1))
 fi
+for entry in "${FAULT_RUNS[@]}"; do
+  run_fault pacd_tb "$entry"
+done
 fi
 
 # Runs with two survivors a state
