@@ -331,6 +331,7 @@ module giau_pacd
     .SURV (SURV)
   ) u_leaf_array (
     .clk         (decoder_clk),
+    .test_enable (scan_en),
     .rst         (core_rst),
     .op          (leaf_op),
     .bit_index   (bit_index),

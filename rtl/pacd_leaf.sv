@@ -7,6 +7,7 @@ module pacd_leaf
   localparam int CW = (SURV == 2) ? 2 : 1
 ) (
   input  logic          clk,
+  input  logic          test_enable,
   input  logic          rst,
   input  leaf_op_t      op,
   input  logic [3:0]    bit_index,
@@ -253,31 +254,60 @@ module pacd_leaf
     end
   end
 
-  // Update the state flops
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state <= '0;
-    end else begin
-      if (load | stepping) begin
-        state.l16 <= update.l16;
-      end
-      if (stage8 | stepping) begin
-        state.l8 <= update.l8;
-      end
-      if (stage4 | stepping) begin
-        state.l4 <= update.l4;
-        state.l2 <= update.l2;
-        state.pen0 <= update.pen0;
-        state.pen1 <= update.pen1;
-      end
-      if (stepping) begin
-        state.bits <= update.bits;
-      end
-      if (save_a | stepping) begin
-        state.sum_a <= update.sum_a;
-      end
-    end
+  // Gate the clock of each group of state flops on its enable
+  logic [4:0] group_enable;
+  logic [4:0] group_clk;
+
+  assign group_enable[0] = rst | load | stepping;
+  assign group_enable[1] = rst | stage8 | stepping;
+  assign group_enable[2] = rst | stage4 | stepping;
+  assign group_enable[3] = rst | stepping;
+  assign group_enable[4] = rst | save_a | stepping;
+
+  for (genvar g = 0; g < 5; g++) begin : g_group
+    pacd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk[g])
+    );
   end
+
+  // Update the state flops
+  logic [95:0] l16_q;
+  logic [47:0] l8_q;
+  logic [23:0] l4_q;
+  logic [11:0] l2_q;
+  logic [4:0]  pen0_q;
+  logic [4:0]  pen1_q;
+  logic [15:0] bits_q;
+  logic [15:0] sum_a_q;
+
+  always_ff @(posedge group_clk[0]) begin
+    l16_q <= rst ? '0 : update.l16;
+  end
+
+  always_ff @(posedge group_clk[1]) begin
+    l8_q <= rst ? '0 : update.l8;
+  end
+
+  always_ff @(posedge group_clk[2]) begin
+    l4_q <= rst ? '0 : update.l4;
+    l2_q <= rst ? '0 : update.l2;
+    pen0_q <= rst ? '0 : update.pen0;
+    pen1_q <= rst ? '0 : update.pen1;
+  end
+
+  always_ff @(posedge group_clk[3]) begin
+    bits_q <= rst ? '0 : update.bits;
+  end
+
+  always_ff @(posedge group_clk[4]) begin
+    sum_a_q <= rst ? '0 : update.sum_a;
+  end
+
+  assign state = '{l16: l16_q, l8: l8_q, l4: l4_q, l2: l2_q, pen0: pen0_q, pen1: pen1_q,
+                   bits: bits_q, sum_a: sum_a_q};
 
   assign pen0 = state.pen0;
   assign pen1 = state.pen1;

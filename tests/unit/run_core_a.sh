@@ -19,8 +19,11 @@ say() {
 for surv in 1 2; do
   for top in pacd_trellis pacd_leaf pacd_leaf_array; do
     files="rtl/pacd_pkg.sv rtl/$top.sv"
+    if [ "$top" = pacd_leaf ]; then
+      files="rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/$top.sv"
+    fi
     if [ "$top" = pacd_leaf_array ]; then
-      files="rtl/pacd_pkg.sv rtl/pacd_leaf.sv rtl/$top.sv"
+      files="rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/pacd_leaf.sv rtl/$top.sv"
     fi
     say "lint $top SURV=$surv"
     if ! verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -GSURV="$surv" --top-module "$top" $files \
@@ -88,7 +91,7 @@ for surv in 1 2; do
       run_broken trellis "$surv" guard
     fi
   fi
-  if build_bench leaf "$surv" tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_leaf.sv rtl/pacd_leaf_array.sv \
+  if build_bench leaf "$surv" tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/pacd_leaf.sv rtl/pacd_leaf_array.sv \
        tests/unit/leaf/tb_pacd_leaf_array.sv; then
     run_pass leaf "$surv"
     run_broken leaf "$surv" gsign

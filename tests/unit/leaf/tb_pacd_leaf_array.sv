@@ -28,6 +28,7 @@ module tb_pacd_leaf_array;
     .SURV(SURV)
   ) dut (
     .clk        (clk),
+    .test_enable(1'b0),
     .rst        (rst),
     .op         ({NPATH{op}}),
     .bit_index  ({NPATH{bit_index}}),
