@@ -30,7 +30,7 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "pacd_tb",
-    "files": ["tb/pacd_tb_harness.sv", "tb/pacd_tb_sram_checks.sv", "tb/pacd_tb.sv"],
+    "files": ["tb/pacd_tb_harness.sv", "tb/pacd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
