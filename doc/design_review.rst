@@ -116,3 +116,101 @@ and the test or run that covers it. Bench runs are named by their
      - gate-level runs of sign-off from random and all-ones starts (passed
        in run 6), bench ``power_up``. The four-state simulation cannot show
        this case, since its unknown capture flag resolves to idle.
+
+Clock gating after RTL freeze
+-----------------------------
+
+The SRAM clock gates and the leaf state gates were added after RTL freeze,
+because the power and IR drop reports of run 6 showed that the SRAM clock
+pins alone drew about 35 mW (:doc:`specification`, Power grid). Each change
+was read by a reviewer who had no part in it and worked from the statement
+of work, the specification and the change alone. Rows G1 to G12 come from
+the reading of the SRAM gates, rows L1 onward from the reading of the leaf
+state gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM clock pins now sit behind a gate, so the tree builder can
+       balance them as a gated branch and skew them against the flops.
+     - serious
+     - Each SRAM gate is taken off the tree before it is built and hung
+       after it on the leaf net whose arrival best matches the flops'
+       median (``flow/cts.tcl``).
+     - ``make clock-report``, which lists every SRAM clock pin at SS and FF
+   * - G2
+     - The IR drop analysis adds the statement's assumed macro power to
+       what each Liberty model books, so the drop counts macro power twice.
+     - none
+     - The double count is kept on purpose as the conservative reading of
+       the requirement.
+     - sign-off ``ir``
+   * - G3
+     - The specification did not name the new gates, their enables or
+       their test enable.
+     - moderate
+     - :doc:`specification` gives the gate of each wrapper, its enable and
+       that SRAMs get no clock in reset.
+     - text only
+   * - G4
+     - Read data was held on the SRAM outputs by the free-running clock.
+       With the clock gated, a consumer that samples ``rd_out`` more than
+       one cycle after the read gets data that nothing guarantees.
+     - serious
+     - :doc:`specification` states that read data is used only on the edge
+       after the read, and the RTL already complies.
+     - bench check of every consumer of ``rd_out``, shown failing once with
+       ``+break=sram_hold``
+   * - G5
+     - The gate enable comes from the access logic late in the cycle and
+       must meet setup to the gate's enable pin.
+     - moderate
+     - None needed in the RTL. The gate is an integrated cell, so its
+       enable is timed as a setup check.
+     - sign-off ``slack`` at SS and FF, which times each gate's enable pin
+   * - G6
+     - A register clocked by a gated clock could race data launched on the
+       free clock in the same edge.
+     - moderate
+     - No RTL change. Only the macro sits behind each gate.
+     - the four-state simulation and the bench at both list sizes
+   * - G7
+     - The gate latch could power up open with an unknown enable.
+     - minor
+     - No fault. The enable is known one cycle into reset.
+     - the four-state simulation
+   * - G8
+     - Scan shift must clock every SRAM and every gate latch.
+     - moderate
+     - ``scan_en`` drives each gate's test enable.
+     - ``make scan-shift`` and sign-off in the shift mode
+   * - G9
+     - The gate could be placed far from its SRAM.
+     - none
+     - No fault.
+     - ``make clock-report``
+   * - G10
+     - A gate per SRAM could add area that the floorplan lacks.
+     - none
+     - No fault, twelve cells.
+     - sign-off ``size``
+   * - G11
+     - The change claims lower power with no measurement of how often each
+       SRAM is still clocked.
+     - moderate
+     - None needed in the RTL.
+     - bench count of macro clock edges against access cycles per SRAM,
+       shown failing once with ``+break=sram_gate``, and the power of runs
+       6 and 7 in ``runs/``
+   * - G12
+     - Port lists and comments of the changed wrappers were left uneven.
+     - minor
+     - Aligned.
+     - text only

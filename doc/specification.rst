@@ -346,6 +346,12 @@ fakeram_256x64     2      decision storage, alternating by codeword; word ``i``
                           ``SURV p + SURV - 1`` to ``SURV p``
 =================  =====  =====================================================
 
+Every SRAM is clocked only on the cycles on which it reads or writes, because
+the Liberty model of each macro books 1.345 pJ at every clock edge whatever
+the access. Read data is therefore valid from the clock edge after a read
+until the next access of that macro, and every unit takes it in the cycle
+after the read.
+
 Units
 -----
 
@@ -363,15 +369,16 @@ pacd_leaf         one per path: stage 16 to 1 LLRs, penalties, block bits,
 pacd_trellis      metrics, valid bits, compare and pick, choices, best path
 pacd_decisions    two decision SRAMs
 pacd_traceback    backward walk, bit buffer, egress stream
-pacd_control      codeword schedule, call and leaf op sequence, clock-gate
-                  enables
+pacd_control      codeword schedule, call and leaf op sequence, the decoder
+                  clock gate's enable
 pacd_ahb          AHB-Lite registers in the fab_clk domain
 pacd_cdc          synchronizers and handshakes between the domains
 ================  ==========================================================
 
 Wrappers hold every SRAM (``pacd_sram_64x28``, ``pacd_sram_64x256``,
 ``pacd_sram_256x64``), every instantiated clock gate (``pacd_clock_gate``) and
-every synchronizer (``pacd_sync``).
+every synchronizer (``pacd_sync``). Each SRAM wrapper holds a clock gate of
+its own, enabled by the macro's ``ce_in``.
 
 Metric loop
 ~~~~~~~~~~~
@@ -438,7 +445,9 @@ fab_clk    fab_clk     2.5 ns        10 ns        8 ps, 75 ps
 The clocks are asynchronous to each other. Each domain has an active-low
 reset pin that enters the domain through a two-flop synchronizer. Every flop
 is a rising-edge scan flop with a synchronous reset or none, because no ASAP7
-scan flop has an asynchronous reset. Both clocks must run during reset.
+scan flop has an asynchronous reset. Both clocks must run during reset. The
+SRAMs hold no reset state and receive no clock edge while their ``ce_in`` is
+low, in reset too.
 
 The synchronized reset closes the domain's port registers first. The logic
 behind them is held in reset from one cycle later, and the ports reopen only
@@ -517,12 +526,49 @@ south   ``ahb_*``, ``core_clk``, ``fab_clk``, ``core_rst_n``,
         ``fab_rst_n``, ``scan_*``
 ======  ==========================================================
 
-Signals use M1 to M7. The supply grid uses M1 rails, M5 and M6 straps, and M8
-and M9 straps that are the block's supply pins. The static IR drop is judged
-at SS with 1.5 mW per 64x256, 0.8 mW per 256x64 and 0.3 mW per 64x28 macro,
-fed at points of a 50 um bump grid for each rail.
+Signals use M1 to M7. The supply grid uses M1 and M2 rails, M5 and M6
+straps, and M8 and M9 straps that are the block's supply pins.
 
-The core clock enters at the south centre. The SRAM clock pins are taken off
-the tree before clock tree synthesis and joined to the register tree after,
-so that insertion delay (at most 380 ps) and skew (at most 60 ps) hold across
-flops and SRAM clock pins at SS and FF.
+Power grid
+~~~~~~~~~~
+
+The block is fed from a flip-chip bump array above it. The package places
+one bump of each rail on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and
+VSS offset by half a pitch in both directions. The static IR drop is judged
+with each bump feeding the M9 strap of its net nearest to its centre (at
+most 3 um away), at the workload's power, and with the power of every macro
+taken as its Liberty model's plus 1.5 mW per 64x256, 0.8 mW per 256x64 and
+0.3 mW per 64x28 macro. The limit is 2% of the supply on each rail.
+
+=====  =========  ==========  ==========  ==========================================
+Layer  Direction  Width (um)  Pitch (um)  Role
+=====  =========  ==========  ==========  ==========================================
+M1     rows       0.018       0.54        cell rails, on every row boundary
+M2     rows       0.018       0.54        rails over the M1 rails
+M5     vertical   0.12        5.4         core straps, one pair a pitch
+M5     vertical   0.216       2.7         macro straps, one pair a pitch, two-bar
+                                          vias on every M4 supply pin
+M6     horizontal 0.288       5.4         straps
+M8     horizontal 2.0         6.0         mesh and supply pins, stacked vias from M5
+M9     vertical   2.0         6.0         mesh and supply pins, bump landings
+=====  =========  ==========  ==========  ==========================================
+
+Each bump carries about 4.3 mA (64 mA a rail at the workload's 40 mW, over 15
+bumps), which spreads in M9 and M8 before it reaches the straps below. M8 and
+M9 carry only power, so their straps are as wide as the deck allows (2 um,
+with the 1 um spacing that wide metal needs), and each net covers a third of
+both layers. This lowers their effective sheet resistance from 2.7 to
+1.2 ohm a square against straps of 1.6 um at a 10.8 um pitch.
+
+Each macro draws its current through its M4 supply pins, nine to 62 rails of
+96 nm per net. The macro straps at 2.7 um keep the drop along a rail between
+two straps under 0.2 mV even at the 3.4 mW that an ungated 64x28 drew, and
+the two-bar V4 vias give every crossing the cut area of 16 single cuts.
+
+The core clock enters at the south centre. Each SRAM's clock gate is taken
+off the tree before clock tree synthesis and placed in front of the macro's
+clock pin after it. It is then fed from the tree net whose arrival, plus the
+gate's delay and its input wire, brings the SRAM clock pin closest to the
+median arrival of the flops at SS, so that insertion delay (at most 380 ps)
+and skew (at most 60 ps) hold across flops and SRAM clock pins at SS and FF.
+The eight bank SRAMs sit behind the decoder's clock gate and their own.
