@@ -330,19 +330,20 @@ module giau_pacd
   pacd_leaf_array #(
     .SURV (SURV)
   ) u_leaf_array (
-    .clk         (decoder_clk),
-    .test_enable (scan_en),
-    .rst         (core_rst),
-    .op          (leaf_op),
-    .bit_index   (bit_index),
-    .load        (leaf_load),
-    .load_save_a (load_save_a),
-    .load_data   (leaf_data),
-    .choice      (choice),
-    .pen0        (pen0),
-    .pen1        (pen1),
-    .bits        (leaf_bits),
-    .sum_a       (leaf_sum_a)
+    .clk          (core_clk),
+    .clock_enable (decoder_enable),
+    .test_enable  (scan_en),
+    .rst          (core_rst),
+    .op           (leaf_op),
+    .bit_index    (bit_index),
+    .load         (leaf_load),
+    .load_save_a  (load_save_a),
+    .load_data    (leaf_data),
+    .choice       (choice),
+    .pen0         (pen0),
+    .pen1         (pen1),
+    .bits         (leaf_bits),
+    .sum_a        (leaf_sum_a)
   );
 
   // Tree engine

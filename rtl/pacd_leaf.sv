@@ -7,6 +7,7 @@ module pacd_leaf
   localparam int CW = (SURV == 2) ? 2 : 1
 ) (
   input  logic          clk,
+  input  logic          clock_enable,
   input  logic          test_enable,
   input  logic          rst,
   input  leaf_op_t      op,
@@ -258,11 +259,13 @@ module pacd_leaf
   logic [4:0] group_enable;
   logic [4:0] group_clk;
 
-  assign group_enable[0] = rst | load | stepping;
-  assign group_enable[1] = rst | stage8 | stepping;
-  assign group_enable[2] = rst | stage4 | stepping;
-  assign group_enable[3] = rst | stepping;
-  assign group_enable[4] = rst | save_a | stepping;
+  // Fold the decoder's enable into each group's, so that the state flops sit behind one gate on
+  // core_clk. Gates in series on the decoder clock put them a gate deeper than every other flop.
+  assign group_enable[0] = clock_enable & (rst | load | stepping);
+  assign group_enable[1] = clock_enable & (rst | stage8 | stepping);
+  assign group_enable[2] = clock_enable & (rst | stage4 | stepping);
+  assign group_enable[3] = clock_enable & (rst | stepping);
+  assign group_enable[4] = clock_enable & (rst | save_a | stepping);
 
   for (genvar g = 0; g < 5; g++) begin : g_group
     pacd_clock_gate u_gate (

@@ -8,6 +8,7 @@ module pacd_leaf_array
   localparam int CW = (SURV == 2) ? 2 : 1
 ) (
   input  logic                     clk,
+  input  logic                     clock_enable,
   input  logic                     test_enable,
   input  logic                     rst,
   input  leaf_op_t [NPATH-1:0]     op,
@@ -44,22 +45,23 @@ module pacd_leaf_array
     pacd_leaf #(
       .SURV(SURV)
     ) u_leaf (
-      .clk         (clk),
-      .test_enable (test_enable),
-      .rst         (rst),
-      .op          (op[p]),
-      .bit_index   (bit_index[p]),
-      .load        (load[p]),
-      .load_save_a (load_save_a),
-      .load_data   (load_data[p%4]),
-      .choice      (choice[p]),
-      .cand_state  (candidates),
-      .next_v0     (next_v0[p]),
-      .next_v1     (next_v1[p]),
-      .pen0        (pen0[p]),
-      .pen1        (pen1[p]),
-      .bits        (bits[p]),
-      .sum_a       (sum_a[p])
+      .clk          (clk),
+      .clock_enable (clock_enable),
+      .test_enable  (test_enable),
+      .rst          (rst),
+      .op           (op[p]),
+      .bit_index    (bit_index[p]),
+      .load         (load[p]),
+      .load_save_a  (load_save_a),
+      .load_data    (load_data[p%4]),
+      .choice       (choice[p]),
+      .cand_state   (candidates),
+      .next_v0      (next_v0[p]),
+      .next_v1      (next_v1[p]),
+      .pen0         (pen0[p]),
+      .pen1         (pen1[p]),
+      .bits         (bits[p]),
+      .sum_a        (sum_a[p])
     );
   end
 

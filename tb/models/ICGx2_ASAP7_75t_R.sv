@@ -9,12 +9,11 @@ module ICGx2_ASAP7_75t_R (
 
   logic enable_low;
 
-  // Take the enable at the falling edge instead of through a transparent latch.
-  // A cycle-based simulator such as Verilator skips the latch when nothing else
-  // wakes on the falling edge, and both forms agree for enables that settle
-  // while the clock is high.
-  always_ff @(negedge CLK) begin
-    enable_low <= ENA | SE;
+  // Hold the enable in a latch that is open while CLK is low. A gate fed by another gated clock sees
+  // its enable change while its own clock is stopped low, and must pass the new value at the next edge.
+  always_latch begin
+    if (!CLK)
+      enable_low = ENA | SE;
   end
 
   assign GCLK = CLK & enable_low;

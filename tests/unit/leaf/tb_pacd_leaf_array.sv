@@ -28,6 +28,7 @@ module tb_pacd_leaf_array;
     .SURV(SURV)
   ) dut (
     .clk        (clk),
+    .clock_enable(1'b1),
     .test_enable(1'b0),
     .rst        (rst),
     .op         ({NPATH{op}}),
