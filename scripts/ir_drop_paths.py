@@ -2,6 +2,7 @@
 # IR drop by metal and via level
 
 import argparse
+import bisect
 import json
 import os
 import re
@@ -144,7 +145,7 @@ def read_voltages(path):
 # Layout views
 
 def read_lef(path, kit):
-    """Collect routing pitches, cut classes, fixed vias and block macros with their pins, in microns."""
+    """Collect routing pitches and directions, cut classes, fixed vias and block macros with their pins, in microns."""
     lines = [line.split("#", 1)[0].strip() for line in read_text(path).splitlines()]
     i = 0
     while i < len(lines):
@@ -165,6 +166,7 @@ def read_lef(path, kit):
             # Take the track pitch across the preferred direction
             if pitch:
                 kit["pitches"][name] = pitch[-1] if direction == "HORIZONTAL" else pitch[0]
+                kit["directions"][name] = direction
             classes = re.findall(r"CUTCLASS\s+\S+\s+WIDTH\s+([\d.]+)(?:\s+LENGTH\s+([\d.]+))?(?:\s+CUTS\s+(\d+))?",
                                  " ".join(block))
             if classes:
@@ -294,7 +296,10 @@ def via_shapes(name, rects, stack, cut_classes):
                 weights[index] = count
                 break
     metal = {layer: [rect[1:] for rect in rects if rect[0] == layer] for layer in (bottom, top)}
-    return {"cut": cut, "centres": cuts[:, :2], "weights": weights, "metal": metal, "at": []}
+    corners = np.array([rect[1:] for rect in rects])
+    extent = max(np.ptp(corners[:, [0, 2]]), np.ptp(corners[:, [1, 3]]))
+    return {"cut": cut, "bottom": bottom, "top": top, "centres": cuts[:, :2], "weights": weights, "metal": metal,
+            "extent": extent, "at": []}
 
 
 def place(rect, origin, orient, size):
@@ -340,10 +345,11 @@ def special_wiring(net, words, rects, placed):
                 i += 3
             elif word == "(":
                 i, current = point(i, previous)
+                # Unlike a routed wire, a special wire ends flush with its points unless it names an extension
                 if previous is not None and width > 0:
                     (xa, ya, start), (xb, yb, end) = previous, current
-                    start = half if start is None else start
-                    end = half if end is None else end
+                    start = 0.0 if start is None else start
+                    end = 0.0 if end is None else end
                     if ya == yb:
                         low, high = (start, end) if xa <= xb else (end, start)
                         rects.append((layer, min(xa, xb) - low, ya - half, max(xa, xb) + high, ya + half))
@@ -460,17 +466,17 @@ def read_def(path, nets, macros):
 
 # Geometry
 
-def containing(rects, x0, y0, x1, y1):
+def containing(rects, x0, y0, x1, y1, cell=GRID_CELL_UM):
     """Pairs of segment and rectangle where the rectangle holds both ends of the segment."""
     rects = np.asarray(rects, dtype=np.float64).reshape(-1, 4)
     if len(rects) == 0 or len(x0) == 0:
         return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
 
     # Bucket the rectangles on a coarse grid
-    low_x = np.floor(rects[:, 0] / GRID_CELL_UM).astype(np.int64)
-    low_y = np.floor(rects[:, 1] / GRID_CELL_UM).astype(np.int64)
-    span_x = np.floor(rects[:, 2] / GRID_CELL_UM).astype(np.int64) - low_x + 1
-    counts = span_x * (np.floor(rects[:, 3] / GRID_CELL_UM).astype(np.int64) - low_y + 1)
+    low_x = np.floor(rects[:, 0] / cell).astype(np.int64)
+    low_y = np.floor(rects[:, 1] / cell).astype(np.int64)
+    span_x = np.floor(rects[:, 2] / cell).astype(np.int64) - low_x + 1
+    counts = span_x * (np.floor(rects[:, 3] / cell).astype(np.int64) - low_y + 1)
     owner = np.repeat(np.arange(len(rects)), counts)
     local = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
     cell_x = np.repeat(low_x, counts) + local % np.repeat(span_x, counts)
@@ -480,8 +486,8 @@ def containing(rects, x0, y0, x1, y1):
     keys, owner = keys[order], owner[order]
 
     # Test the rectangles of each segment's middle cell
-    middle_x = np.floor((x0 + x1) / 2 / GRID_CELL_UM).astype(np.int64)
-    middle_y = np.floor((y0 + y1) / 2 / GRID_CELL_UM).astype(np.int64)
+    middle_x = np.floor((x0 + x1) / 2 / cell).astype(np.int64)
+    middle_y = np.floor((y0 + y1) / 2 / cell).astype(np.int64)
     wanted = (middle_x + (1 << 20)) << 24 | (middle_y + (1 << 20))
     first = np.searchsorted(keys, wanted, "left")
     found = np.searchsorted(keys, wanted, "right") - first
@@ -505,43 +511,206 @@ def segment_widths(rects, x0, y0, x1, y1, along_x):
     return widths
 
 
-def on_centre_line(rects, xs, ys):
-    rects = np.asarray(rects, dtype=np.float64).reshape(-1, 4)
-    point, rect = containing(rects, xs, ys, xs, ys)
-    box = rects[rect]
-    centre = ((np.abs(xs[point] - (box[:, 0] + box[:, 2]) / 2) < EPSILON)
-              | (np.abs(ys[point] - (box[:, 1] + box[:, 3]) / 2) < EPSILON))
-    flags = np.zeros(len(xs), dtype=bool)
-    flags[point[centre]] = True
-    return flags
+def touching_groups(rects, cell):
+    """Group label of each rectangle, rectangles that overlap or touch sharing one."""
+    cells = {}
+    for index, (x1, y1, x2, y2) in enumerate(rects / cell):
+        for cell_x in range(int(np.floor(x1)), int(np.floor(x2)) + 1):
+            for cell_y in range(int(np.floor(y1)), int(np.floor(y2)) + 1):
+                cells.setdefault((cell_x, cell_y), []).append(index)
+    pairs = set()
+    for members in cells.values():
+        for i, first in enumerate(members):
+            for second in members[i + 1:]:
+                a, b = rects[first], rects[second]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    pairs.add((first, second))
+    pairs = np.array(sorted(pairs), dtype=np.int64).reshape(-1, 2)
+    links = sparse.coo_matrix((np.ones(len(pairs)), (pairs[:, 0], pairs[:, 1])), shape=(len(rects), len(rects)))
+    return csgraph.connected_components(links, directed=False)[1]
 
 
-def merged_into(xs, ys, centre, points, reach, threads, neighbours=16):
-    """Index of the node that takes each cut when the check merges nearby nodes.
+def slice_union(rects, along_x):
+    """Rectangles that the check cuts the union of touching rectangles into.
 
-    The check visits the nodes on a shape's centre line first and then the
-    others, each group in (x, y) order, and a visited node takes every node
-    left in the square of half the merge pitch around it. So a cut goes to
-    the first node in that order whose square holds it, else to the nearest.
+    The check slices every merged shape across the layer's direction at each
+    step of its outline, as Boost.Polygon's rectangle formation does, so a
+    horizontal layer is swept along x and cut at every x where its outline
+    bends. Each open or formed rectangle is held as (low, start, high, end),
+    low and high across the sweep and start and end along it.
     """
-    tree = cKDTree(np.column_stack([xs, ys]))
-    rank = np.empty(len(xs), dtype=np.int64)
-    rank[np.lexsort((ys, xs))] = np.arange(len(xs))
-    rank += np.where(centre, 0, len(xs))
+    major = (0, 2) if along_x else (1, 3)
+    minor = (1, 3) if along_x else (0, 2)
+    stops = np.unique(rects[:, minor])
+    first = np.searchsorted(stops, rects[:, minor[0]])
+    last = np.searchsorted(stops, rects[:, minor[1]])
+    events = {}
+    for index, rect in enumerate(rects):
+        events.setdefault(rect[major[0]], []).append((first[index], last[index], 1))
+        events.setdefault(rect[major[1]], []).append((first[index], last[index], -1))
+    cover = np.zeros(max(len(stops) - 1, 1), dtype=np.int64)
+    scan, formed, current = [], [], None
+
+    def process(low, high, at):
+        nonlocal current
+        done = False
+        i = bisect.bisect_left(scan, (low, low, high, high))
+        while (i == len(scan) or scan[i][0] > low) and i != 0:
+            i -= 1
+        while i < len(scan) and scan[i][0] <= high:
+            rect = scan[i]
+            if rect[2] < low:
+                i += 1
+                continue
+            if rect[1] < at:
+                formed.append((rect[0], rect[1], rect[2], at))
+            del scan[i]
+            if rect[0] <= low and high <= rect[2]:
+                if rect[0] < low:
+                    bisect.insort(scan, (rect[0], at, low, at))
+                if rect[2] > high:
+                    bisect.insort(scan, (high, at, rect[2], at))
+                return
+
+            # Merge an edge that only meets the open rectangle into the current one
+            following = scan[i] if i < len(scan) else None
+            if current is None:
+                current = [min(rect[0], low), at, max(rect[2], high), at]
+            elif current[2] >= low:
+                if not done and current[2] > low:
+                    bisect.insort(scan, (current[0], current[1], low, current[3]))
+                    current = [high, current[1], current[2], current[3]] if current[2] > high else None
+                else:
+                    current[2] = max(high, rect[2])
+            else:
+                bisect.insort(scan, tuple(current))
+                current = [min(rect[0], low), at, max(rect[2], high), at]
+            i = bisect.bisect_left(scan, following) if following is not None else len(scan)
+            done = True
+        if done:
+            return
+        if current is not None:
+            if current[3] == at and current[2] >= low:
+                if current[2] > low:
+                    bisect.insort(scan, (current[0], current[1], low, current[3]))
+                    current = [high, current[1], current[2], current[3]] if current[2] > high else None
+                else:
+                    current[2] = high
+                return
+            bisect.insort(scan, tuple(current))
+            current = None
+        bisect.insort(scan, (low, at, high, at))
+
+    for at in sorted(events):
+        if current is not None:
+            bisect.insort(scan, tuple(current))
+            current = None
+        before = cover > 0
+        for start, end, step in events[at]:
+            cover[start:end] += step
+        change = (cover > 0).astype(np.int64) - before
+
+        # Take the outline's edges here as runs of one sense, low to high
+        bends = np.flatnonzero(np.diff(np.concatenate([[0], change, [0]])))
+        for start, end in zip(bends[:-1], bends[1:]):
+            if change[start] != 0:
+                process(int(stops[start]), int(stops[end]), at)
+    if scan or current is not None:
+        raise Failure("shape slicing left rectangles open")
+    formed = np.array(formed, dtype=np.int64).reshape(-1, 4)
+    return formed[:, [1, 0, 3, 2]] if along_x else formed
+
+
+def check_rectangles(rects, units, along_x):
+    """The check's shapes of one layer in DEF units, from the net's rectangles in microns."""
+    rects = np.rint(np.asarray(rects, dtype=np.float64).reshape(-1, 4) * units).astype(np.int64)
+    rects = np.column_stack([np.minimum(rects[:, 0], rects[:, 2]), np.minimum(rects[:, 1], rects[:, 3]),
+                             np.maximum(rects[:, 0], rects[:, 2]), np.maximum(rects[:, 1], rects[:, 3])])
+    rects = np.unique(rects[(rects[:, 2] > rects[:, 0]) & (rects[:, 3] > rects[:, 1])], axis=0)
+    if len(rects) == 0:
+        return rects
+
+    # Drop the rectangles that lie inside another one
+    cell = GRID_CELL_UM * units
+    segment, holder = containing(rects.astype(np.float64), *rects.T.astype(np.float64), cell=cell)
+    inside = np.zeros(len(rects), dtype=bool)
+    inside[segment[segment != holder]] = True
+    rects = rects[~inside]
+
+    # Slice each group of touching rectangles as one shape
+    labels = touching_groups(rects, cell)
+    sizes = np.bincount(labels)
+    pieces = [rects[sizes[labels] == 1]]
+    for label in np.flatnonzero(sizes > 1):
+        pieces.append(slice_union(rects[labels == label], along_x))
+    return np.concatenate(pieces)
+
+
+def merge_owners(nodes, rects, points, radius, units, threads, neighbours=64):
+    """Index of the node that takes each cut when the check merges nearby nodes, all in DEF units.
+
+    Within each of its shapes the check first visits the nodes that lie on
+    more than one shape, then those on the shape's centre lines, then the
+    rest, each group in (x, y) order. A visited node that is still left
+    takes every node left in the square of the merge radius around it,
+    except nodes on more than one shape, which stay. So a cut goes to the
+    first node of its own shape in that order whose square holds it, and a
+    cut on more than one shape stays where it is.
+    """
+    cell = GRID_CELL_UM * units
+    boxes = rects.astype(np.float64)
+
+    def holders(xs, ys):
+        point, rect = containing(boxes, xs, ys, xs, ys, cell=cell)
+        count = np.bincount(point, minlength=len(xs))
+        first = np.full(len(xs), -1, dtype=np.int64)
+        first[point[::-1]] = rect[::-1]
+        return count, first
+
+    node_x, node_y = nodes[:, 0].astype(np.float64), nodes[:, 1].astype(np.float64)
+    node_count, node_rect = holders(node_x, node_y)
+    if (node_count == 0).any():
+        missing = int(np.argmax(node_count == 0))
+        raise Failure(f"{int((node_count == 0).sum())} via nodes lie on no shape of their metal, the first at "
+                      f"({node_x[missing] / units:.4f}, {node_y[missing] / units:.4f})")
+    own = rects[node_rect]
+    centre = (nodes[:, 0] == (own[:, 0] + own[:, 2]) // 2) | (nodes[:, 1] == (own[:, 1] + own[:, 3]) // 2)
+    rank = np.empty(len(nodes), dtype=np.int64)
+    rank[np.lexsort((nodes[:, 1], nodes[:, 0]))] = np.arange(len(nodes))
+    rank += len(nodes) * np.where(node_count > 1, 0, np.where(centre, 1, 2))
+
+    point_x, point_y = points[:, 0].astype(np.float64), points[:, 1].astype(np.float64)
+    point_count, point_rect = holders(point_x, point_y)
+    if (point_count == 0).any():
+        stray = int(np.argmax(point_count == 0))
+        raise Failure(f"{int((point_count == 0).sum())} cuts lie on no shape of their metal, the first at "
+                      f"({point_x[stray] / units:.4f}, {point_y[stray] / units:.4f})")
+    tree = cKDTree(nodes.astype(np.float64))
     chosen = np.empty(len(points), dtype=np.int64)
     outside = np.zeros(len(points), dtype=bool)
 
-    # Go in slices to keep the neighbour tables small
-    for start in range(0, len(points), 100000):
-        part = slice(start, start + 100000)
-        distance, found = tree.query(points[part], k=min(neighbours, len(xs)), p=np.inf,
-                                     distance_upper_bound=reach + 1e-6, workers=threads)
+    def choose(rows, count):
+        distance, found = tree.query(points[rows], k=count, p=np.inf, distance_upper_bound=radius + 0.5,
+                                     workers=threads)
         distance, found = distance.reshape(len(distance), -1), found.reshape(len(found), -1)
         valid = np.isfinite(distance)
+        full = valid[:, -1] if count < len(nodes) else np.zeros(len(rows), dtype=bool)
         safe = np.where(valid, found, 0)
+        box = rects[point_rect[rows]][:, None, :]
+        valid &= ((box[..., 0] <= nodes[safe, 0]) & (nodes[safe, 0] <= box[..., 2])
+                  & (box[..., 1] <= nodes[safe, 1]) & (nodes[safe, 1] <= box[..., 3]))
+        shared = point_count[rows] > 1
+        valid[shared] &= distance[shared] == 0
         score = np.where(valid, rank[safe], np.iinfo(np.int64).max)
-        chosen[part] = safe[np.arange(len(safe)), np.argmin(score, axis=1)]
-        outside[part] = ~valid.any(axis=1)
+        chosen[rows] = safe[np.arange(len(safe)), np.argmin(score, axis=1)]
+        outside[rows] = ~valid.any(axis=1)
+        return rows[full]
+
+    # Look wider only where the first look was full, in slices to keep the tables small
+    for start in range(0, len(points), 100000):
+        crowded = choose(np.arange(start, min(start + 100000, len(points))), min(16, len(nodes)))
+        if len(crowded) and len(choose(crowded, min(neighbours, len(nodes)))):
+            raise Failure(f"more than {neighbours} nodes within {radius / units} um of a cut")
     if outside.any():
         chosen[outside] = tree.query(points[outside], workers=threads)[1]
     return chosen, int(outside.sum())
@@ -667,33 +836,61 @@ def tie_pins(net, grid, pins, layout, kit, stack, shapes, threads):
     return pin_node, macros, np.array(ties, dtype=np.int64).reshape(-1, 2)
 
 
+def node_pitch(net, metal, kit, units):
+    """Merge pitch of a metal in DEF units."""
+    if metal not in kit["pitches"]:
+        raise Failure(f"{net}: no PITCH for {metal} in the LEFs")
+    return int(min(MERGE_LIMIT_UM * units, MERGE_PITCHES * max(1, round(kit["pitches"][metal] * units))))
+
+
+def via_nodes(net, via, kit, units):
+    """Points in DEF units where the check puts the nodes of a placed via, and the cuts each stands for."""
+    at = np.rint(via["at"] * units).astype(np.int64)
+
+    # The check takes a via narrower than the merge pitch of both its metals as one node at its origin
+    smallest = min(node_pitch(net, via["bottom"], kit, units), node_pitch(net, via["top"], kit, units))
+    if round(via["extent"] * units) < smallest:
+        return at, np.full(len(at), via["weights"].sum())
+
+    # A cut centre can fall on half a DEF unit, and the check rounds it down
+    doubled = np.rint(2 * (at[:, None] + via["centres"][None] * units)).astype(np.int64)
+    return np.floor_divide(doubled, 2).reshape(-1, 2), np.tile(via["weights"], len(at))
+
+
 def count_cuts(net, grid, vias, shapes, kit, stack, units, threads):
     """Cuts of the DEF's vias that each via resistor of the check holds."""
     cuts = np.zeros(grid.resistors)
+    sliced = {}
     for cut_index in np.unique(grid.layer0[grid.is_via] + 1):
         chosen = np.flatnonzero(grid.is_via & (grid.layer0 + 1 == cut_index))
         placed = [via for via in vias if stack.index(via["cut"]) == cut_index]
         if not placed:
             raise Failure(f"{net}: no placed via on {stack[cut_index]}")
-        points = np.concatenate([(via["centres"][None] + via["at"][:, None]).reshape(-1, 2) for via in placed])
-        weights = np.concatenate([np.tile(via["weights"], len(via["at"])) for via in placed])
+        spots = [via_nodes(net, via, kit, units) for via in placed]
+        points = np.concatenate([points for points, _ in spots])
+        weights = np.concatenate([weights for _, weights in spots])
+        single = sum(len(via["at"]) for via, (points_of_via, _) in zip(placed, spots)
+                     if len(via["centres"]) > 1 and len(points_of_via) == len(via["at"]))
 
         # Find the nodes each cut was merged into, on each metal by itself
         ends = []
         for end_nodes, metal in ((grid.node_a[chosen], stack[cut_index - 1]),
                                  (grid.node_b[chosen], stack[cut_index + 1])):
-            if metal not in kit["pitches"]:
-                raise Failure(f"{net}: no PITCH for {metal} in the LEFs")
-            pitch = min(MERGE_LIMIT_UM * units, MERGE_PITCHES * round(kit["pitches"][metal] * units))
-            reach = (pitch // 2) / units
+            if kit["directions"].get(metal) not in ("HORIZONTAL", "VERTICAL"):
+                raise Failure(f"{net}: no DIRECTION for {metal} in the LEFs")
+            if metal not in sliced:
+                sliced[metal] = check_rectangles(shapes.get(metal, []), units, kit["directions"][metal] == "HORIZONTAL")
+            radius = node_pitch(net, metal, kit, units) // 2
             candidates = np.unique(end_nodes)
-            centre = on_centre_line(shapes.get(metal, []), grid.node_x[candidates], grid.node_y[candidates])
-            owner, outside = merged_into(grid.node_x[candidates], grid.node_y[candidates], centre, points,
-                                         reach, threads)
+            at = np.column_stack([np.rint(grid.node_x[candidates] * units), np.rint(grid.node_y[candidates] * units)])
+            try:
+                owner, outside = merge_owners(at.astype(np.int64), sliced[metal], points, radius, units, threads)
+            except Failure as error:
+                raise Failure(f"{net}: {stack[cut_index]} on {metal}: {error}") from None
             ends.append(candidates[owner])
             if outside:
-                say(f"{net}: {outside} {stack[cut_index]} cuts farther than {reach} um from a {metal} node, "
-                    f"given to the nearest")
+                say(f"{net}: {outside} {stack[cut_index]} cuts farther than {radius / units} um from a {metal} node "
+                    f"of their shape, given to the nearest")
 
         # Give each cut to the resistor between those two nodes
         pairs = grid.node_a[chosen] * grid.nodes + grid.node_b[chosen]
@@ -709,8 +906,8 @@ def count_cuts(net, grid, vias, shapes, kit, stack, units, threads):
             fanout = np.bincount(grid.node_a[chosen], minlength=grid.nodes)
             cuts[chosen] += stray[grid.node_a[chosen]] / fanout[grid.node_a[chosen]]
         empty = int((cuts[chosen] == 0).sum())
-        say(f"{net}: {stack[cut_index]} {weights.sum():.0f} cuts in {len(points)} shapes over {len(chosen)} "
-            f"resistors, {100 * matched.mean():.1f} % on a resistor of their own nodes")
+        say(f"{net}: {stack[cut_index]} {weights.sum():.0f} cuts at {len(points)} nodes ({single} arrays as one node) "
+            f"over {len(chosen)} resistors, {100 * matched.mean():.1f} % on a resistor of their own nodes")
         if empty:
             raise Failure(f"{net}: {empty} {stack[cut_index]} resistors hold no cut of the DEF")
     return cuts
@@ -802,6 +999,8 @@ def analyse(net, run, layout, kit, threads):
         raise Failure(f"{net}: {grid.resistors} resistors in the CSV, {int(figures['resistors'])} in the log")
     say(f"{net}: {grid.resistors} resistors over {grid.nodes} nodes read")
     shapes, vias = net_shapes(net, layout, kit, stack)
+    for layer, *box in check["sources"]:
+        shapes.setdefault(layer, []).append(tuple(value / units for value in box))
     pins = read_voltages(folder / f"{net}.voltage.csv")
     say(f"{net}: {len(pins)} instance pins read")
     pin_node, macros, ties = tie_pins(net, grid, pins, layout, kit, stack, shapes, threads)
@@ -935,7 +1134,7 @@ def main():
     arguments = parser.parse_args()
     try:
         lefs = arguments.lef or default_lefs()
-        kit = {"pitches": {}, "cut_classes": {}, "vias": {}, "macros": {}}
+        kit = {"pitches": {}, "directions": {}, "cut_classes": {}, "vias": {}, "macros": {}}
         for lef in lefs:
             read_lef(lef, kit)
         say(f"{len(lefs)} LEFs read, {len(kit['macros'])} block macros, {len(kit['vias'])} fixed vias")
