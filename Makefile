@@ -162,7 +162,7 @@ REPORT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_pl
 SIGNOFF_SPEF = $(if $(filter $(BUILD_DIR)/6_final.def,$(REPORT_DEF)),$(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef))
 REPORT_SPEF_SS ?= $(call SIGNOFF_SPEF,SS)
 REPORT_SPEF_FF ?= $(call SIGNOFF_SPEF,FF)
-.PHONY: clock-report slvt-share metric-loop clock-gating
+.PHONY: clock-report slvt-share metric-loop clock-gating ir-paths
 
 clock-report:
 	bash scripts/clock_report.sh $(REPORT_DEF) $(if $(REPORT_SPEF_SS),--spef-ss $(REPORT_SPEF_SS)) $(if $(REPORT_SPEF_FF),--spef-ff $(REPORT_SPEF_FF))
@@ -174,6 +174,12 @@ clock-gating:
 	mkdir -p build/reports
 	python3 scripts/clock_gating.py $(BUILD_DIR)/6_final.v build/reports/clock_gating.rpt
 
+# Static IR drop of the last sign-off run by metal and via level, along each rail's worst path
+ir-paths:
+	mkdir -p build/reports
+	python3 scripts/ir_drop_paths.py build/signoff/$(DESIGN_NAME) --def $(BUILD_DIR)/6_final.def --threads 4 \
+	    2>&1 | tee build/reports/ir_paths.log
+
 metric-loop:
 	mkdir -p build/reports
 	REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl \
@@ -184,5 +190,6 @@ metric-loop:
 SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/6_final.gds views
 	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS)
-	$(MAKE) clock-report metric-loop slvt-share check-floorplan clock-gating check-views equiv-final
+	$(MAKE) -k clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final \
+	    REPORT_SPEF_SS=build/signoff/$(DESIGN_NAME)/parasitics/SS.spef REPORT_SPEF_FF=build/signoff/$(DESIGN_NAME)/parasitics/FF.spef
 	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/6_final.def

@@ -77,6 +77,43 @@ foreach cell $sram_cells {
     }
 }
 
+# Trace the tree back from every sink to the port, through each clock input of the cells that drive it
+set tree_nets {}
+set traced {}
+set level [get_nets -of_objects [concat $flop_pins $sram_pins]]
+while {[llength $level] > 0} {
+    set drivers {}
+    foreach net $level {
+        set name [get_full_name $net]
+        if {![dict exists $traced $name]} {
+            dict set traced $name 1
+            lappend tree_nets $net
+            lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+    }
+    set level {}
+    foreach cell [get_cells -quiet -of_objects $drivers] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                lappend level {*}[get_nets -quiet -of_objects $pin]
+            }
+        }
+    }
+}
+set port_net [[[[ord::get_db_block] findBTerm $clock] getNet] getName]
+if {![dict exists $traced [get_full_name [get_nets $port_net]]]} {
+    error "the trace back from the sinks of $clock never reaches its port"
+}
+set tree_missing {}
+if {$::annotation_checked} {
+    set tree_missing [unannotated_of $tree_nets]
+    lappend lines [format "%-12s %d from the port to %d sinks, %d unannotated" "tree nets" \
+        [llength $tree_nets] [expr {[llength $flop_pins] + [llength $sram_pins]}] [llength $tree_missing]]
+} else {
+    lappend lines [format "%-12s %d from the port to %d sinks, not checked against a SPEF" "tree nets" \
+        [llength $tree_nets] [expr {[llength $flop_pins] + [llength $sram_pins]}]]
+}
+
 # Read the early and late arrival of the rising edge at each sink
 set arrivals {}
 foreach pin [concat $flop_pins $sram_pins] {
@@ -139,6 +176,14 @@ foreach {name value limit} [list insertion $insertion $insertion_limit skew $ske
         set passed 0
     }
     lappend lines [format "%-4s  %s %.1f ps, at most %s ps" $verdict $name $value $limit]
+}
+if {!$::annotation_checked} {
+    lappend lines "note  parasitics are estimated, so the [llength $tree_nets] tree nets are not checked against a SPEF"
+} elseif {[llength $tree_missing] > 0} {
+    lappend lines "FAIL  [llength $tree_missing] of the [llength $tree_nets] tree nets have no parasitics in the SPEF: [join $tree_missing {, }]"
+    set passed 0
+} else {
+    lappend lines "pass  all [llength $tree_nets] tree nets are annotated from the SPEF"
 }
 if {[llength $unclocked_srams] > 0} {
     lappend lines "FAIL  $clock reaches no clock pin of [join $unclocked_srams {, }]"

@@ -9,30 +9,23 @@ set report_file [expr {[info exists ::env(METRIC_REPORT)] ? $::env(METRIC_REPORT
 file mkdir [file dirname $report_file]
 set lines [list "Metric loop at SS" "" [format "%-12s %s" design $def_file]]
 
-# Find the penalty fields in the packing of the leaf state
+# Find the fields of the leaf state, each a register of its own in the leaf unit
 set package [open [file dirname [info script]]/../rtl/pacd_pkg.sv]
 set package_text [read $package]
 close $package
 if {![regexp {typedef struct packed \{([^\}]*)\} leaf_state_t;} $package_text -> fields]} {
     error "no leaf_state_t in rtl/pacd_pkg.sv"
 }
-set top 0
-set field_bits {}
+set state_fields {}
+set penalty_width 0
 foreach {match high low name} [regexp -all -inline {logic\s*\[(\d+):(\d+)\]\s+(\w+);} $fields] {
-    lappend field_bits $name [expr {$high - $low + 1}]
-    incr top [expr {$high - $low + 1}]
-}
-set penalty_bits {}
-foreach {name width} $field_bits {
-    incr top -$width
+    lappend state_fields $name
     if {$name in {pen0 pen1}} {
-        for {set bit $top} {$bit < $top + $width} {incr bit} {
-            lappend penalty_bits $bit
-        }
+        incr penalty_width [expr {$high - $low + 1}]
     }
 }
-if {[llength $penalty_bits] != 10} {
-    error "found [llength $penalty_bits] penalty bits in leaf_state_t, not 10"
+if {$penalty_width != 10} {
+    error "found $penalty_width penalty bits in leaf_state_t, not 10"
 }
 
 # Set a trial period of core_clk in a copy of the constraints beside the report
@@ -73,9 +66,9 @@ lappend lines [format "%-12s %s" parasitics $parasitics] [format "%-12s %s" cloc
 set groups {penalty {} metric {} valid {} state {} pointer {} decision {}}
 foreach cell [all_registers -cells -rise_clock core_clk] {
     set name [get_full_name $cell]
-    if {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.state\[(\d+)\]} $name -> bit]} {
+    if {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.(\w+)_q\[\d+\]} $name -> field] && $field in $state_fields} {
         dict lappend groups state $cell
-        if {$bit in $penalty_bits} {
+        if {$field in {pen0 pen1}} {
             dict lappend groups penalty $cell
         }
     } elseif {[regexp {^u_trellis\.metric\[\d+\]} $name]} {
@@ -169,27 +162,55 @@ foreach end $ends {
         continue
     }
     if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
-        dict set worst $group [list $slack $pin [$end pin]]
+        set path_pins [[$end path] pins]
+        set clock_path [$end target_clk_path]
+        if {$clock_path ne "NULL"} {
+            lappend path_pins {*}[$clock_path pins]
+        }
+        set nets {}
+        set cell_pins {}
+        foreach path_pin $path_pins {
+            if {![$path_pin is_top_level_port]} {
+                lappend cell_pins $path_pin
+            }
+        }
+        foreach net [get_nets -of_objects $cell_pins] {
+            dict set nets [get_full_name $net] $net
+        }
+        dict set worst $group [list $slack $pin [$end pin] [dict values $nets]]
     }
     dict incr timed $group
 }
 
-# Tabulate the worst slack by captured register
-lappend lines "" [format "%-20s %9s %9s %6s %9s  %s" "captured by" registers "selected" timed "slack ps" "worst endpoint"]
+# Tabulate the worst slack by captured register, with the nets of each worst path, launch and capture
+# clock paths included, that the SPEF leaves out
+set row "%-20s %9s %9s %6s %9s %5s %11s  %s"
+lappend lines "" [format $row "captured by" registers "selected" timed "slack ps" nets unannotated "worst endpoint"]
 set passed 1
 set loop_worst {}
+set path_nets {}
+set missing_nets {}
 dict for {group label} $capture_groups {
     set count [llength [dict get $groups $group]]
     set reached [expr {[dict exists $selected_count $group] ? [dict get $selected_count $group] : 0}]
     set found [expr {[dict exists $timed $group] ? [dict get $timed $group] : 0}]
     if {![dict exists $worst $group]} {
-        lappend lines [format "%-20s %9d %9d %6d %9s  %s" $label $count $reached 0 - -]
+        lappend lines [format $row $label $count $reached 0 - - - -]
         lappend notes "FAIL  no timed path through the choice logic reaches the $label"
         set passed 0
         continue
     }
-    lassign [dict get $worst $group] slack name pin
-    lappend lines [format "%-20s %9d %9d %6d %9.1f  %s" $label $count $reached $found $slack $name]
+    lassign [dict get $worst $group] slack name pin nets
+    set missing -
+    if {$::annotation_checked} {
+        set missing [unannotated_of $nets]
+        lappend missing_nets {*}$missing
+        set missing [llength $missing]
+    }
+    foreach net $nets {
+        dict set path_nets [get_full_name $net] 1
+    }
+    lappend lines [format $row $label $count $reached $found [format %.1f $slack] [llength $nets] $missing $name]
     if {$loop_worst eq "" || $slack < [lindex $loop_worst 0]} {
         set loop_worst [list $slack $name $pin]
     }
@@ -197,6 +218,15 @@ dict for {group label} $capture_groups {
         lappend notes "FAIL  [expr {$reached - $found}] of the $label behind the choice logic have no timed path through it"
         set passed 0
     }
+}
+if {!$::annotation_checked} {
+    lappend notes "note  parasitics are estimated, so the [dict size $path_nets] nets of the worst paths are not checked against a SPEF"
+} elseif {[llength $missing_nets] > 0} {
+    set missing_nets [lsort -unique -dictionary $missing_nets]
+    lappend notes "FAIL  [llength $missing_nets] of the [dict size $path_nets] nets of the worst paths have no parasitics in the SPEF: [join $missing_nets {, }]"
+    set passed 0
+} else {
+    lappend notes "pass  all [dict size $path_nets] nets of the worst paths are annotated from the SPEF"
 }
 if {[llength $exceptions] > 0} {
     lappend notes "FAIL  [llength $exceptions] endpoints are not timed as one plain cycle, first [lindex $exceptions 0]"

@@ -92,9 +92,63 @@ proc read_constraints {sdc spef built} {
         estimate_parasitics -placement
         set source "estimated from the placement, no SPEF given"
     }
-    with_output_to_variable annotation report_parasitic_annotation
+    # List the drivers through a file, because the list bypasses with_output_to_variable
+    set listing [file tempfile listing_file]
+    close $listing
+    report_parasitic_annotation -report_unannotated > $listing_file
+    set listing [open $listing_file]
+    set annotation [read $listing]
+    close $listing
+    file delete $listing_file
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
         set missing unknown
     }
-    return "$source, $missing drivers unannotated"
+    set ::annotation_checked [expr {$spef ne ""}]
+    if {!$::annotation_checked} {
+        return "$source, $missing drivers unannotated, nets not checked against a SPEF"
+    }
+    set ::unannotated [unannotated_drivers $annotation]
+    return "$source, [dict size $::unannotated] drivers unannotated in the design"
+}
+
+# Collect the drivers that report_parasitic_annotation lists, wholly or partly unannotated. Stop on a
+# line or a name that does not resolve, because a short list would pass unseen nets.
+proc unannotated_drivers {annotation} {
+    set drivers {}
+    set expected 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+            incr expected $count
+            continue
+        }
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            if {[string trim $line] ne ""} {
+                error "report_parasitic_annotation printed a line that is not understood: $line"
+            }
+            continue
+        }
+        set found [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+        if {[llength $found] != 1} {
+            error "report_parasitic_annotation lists the driver $name, which names [llength $found] pins and ports"
+        }
+        dict set drivers [get_full_name $found] 1
+    }
+    if {[dict size $drivers] != $expected} {
+        error "report_parasitic_annotation counts $expected unannotated drivers and lists [dict size $drivers]"
+    }
+    return $drivers
+}
+
+# Return the names of the nets of the list whose driver the SPEF leaves out
+proc unannotated_of {nets} {
+    set missing {}
+    foreach net $nets {
+        foreach driver [sta::net_driver_pins $net] {
+            if {[dict exists $::unannotated [get_full_name $driver]]} {
+                lappend missing [get_full_name $net]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $missing]
 }

@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/reports/faults}
 PLACED=${PLACED:-build/giau_pacd/3_place.def}
 TREE=${1:-build/giau_pacd/4_cts.def}
+ROUTED=${ROUTED:-build/giau_pacd/6_final.def}
+SPEF_DIR=${SPEF_DIR:-build/signoff/giau_pacd/parasitics}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 SDC_FUNC=${SDC_FUNC:-constraints/giau_pacd_func.sdc}
 export PLATFORM_DIR SDC_FUNC
@@ -75,6 +77,20 @@ expect metric_exceptions fail env METRIC_REPORT="$OUT/metric_exceptions.rpt" MET
     REPORT_DEF="$TREE" timeout 1200 openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl -- \
     "FAIL  160 endpoints are not timed as one plain cycle" \
     "FAIL  222 of the leaf states behind the choice logic have no timed path through it" "metric loop SS: FAIL"
+
+# Clock report and metric loop on a SPEF that leaves out every tenth net
+for corner in SS FF; do
+    if ! python3 $cases/drop_nets.py "$SPEF_DIR/$corner.spef" "$OUT/dropped_$corner.spef"; then
+        echo "FAIL  no SPEF at $corner to leave nets out of"
+        failed=$((failed + 1))
+    fi
+done
+expect clock_unannotated fail env REPORT_DIR="$OUT/clock_unannotated" bash scripts/clock_report.sh "$ROUTED" \
+    --spef-ss "$OUT/dropped_SS.spef" --spef-ff "$OUT/dropped_FF.spef" -- \
+    "clock report: SS FAIL" "clock report: FF FAIL" "tree nets have no parasitics in the SPEF"
+expect metric_unannotated fail env METRIC_REPORT="$OUT/metric_unannotated.rpt" REPORT_DEF="$ROUTED" \
+    REPORT_SPEF="$OUT/dropped_SS.spef" timeout 1200 openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl -- \
+    "nets of the worst paths have no parasitics in the SPEF" "metric loop SS: FAIL"
 
 echo "report faults: $((SECONDS - start)) s"
 echo "report faults: $passed passed, $failed failed"
