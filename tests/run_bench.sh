@@ -144,6 +144,9 @@ build pacd_tb_surv2 || exit 1
 for plusargs in "${OTHER_SIZE_RUNS[@]}"; do
   run pacd_tb_surv2 "$plusargs"
 done
+for entry in "${FAULT_RUNS[@]}"; do
+  run_fault pacd_tb_surv2 "$entry"
+done
 
 # Four-state check after reset
 if [ $only_other_size -eq 0 ] && ! tests/four_state.sh; then
