@@ -125,8 +125,10 @@ because the power and IR drop reports of run 6 showed that the SRAM clock
 pins alone drew about 35 mW (:doc:`specification`, Power grid). Each change
 was read by a reviewer who had no part in it and worked from the statement
 of work, the specification and the change alone. Rows G1 to G12 come from
-the reading of the SRAM gates, rows L1 onward from the reading of the leaf
-state gates.
+the reading of the SRAM gates, rows L1 to L12 from the reading of the leaf
+state gates behind the decoder gate (commit 8498056), and rows F1 to F10
+from the reading of the change that fed them from ``core_clk`` (commit
+672aee6).
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,133 @@ state gates.
      - minor
      - Aligned.
      - text only
+   * - L1
+     - The gate's simulation model took its enable at the falling edge of its own
+       clock. Behind the stopped decoder clock it kept a stale enable, so a
+       one-cycle reset with the decoder idle left the leaf state unreset in
+       simulation, unlike the cell.
+     - moderate
+     - The model is a latch open while its clock is low (commit 672aee6).
+     - bench at both sizes and the four-state simulation, rerun with the new model
+   * - L2
+     - The five group enables and the reset could differ from the old update.
+     - none
+     - No fault. Each enable is the old condition or reset.
+     - side-by-side simulation of the old and new leaf for 200,000 random cycles at
+       both sizes, failing once on a dropped enable term
+   * - L3
+     - The penalty flops sat behind two gates while the metric flops sat behind
+       one, which adds clock latency to the metric loop.
+     - moderate
+     - The leaf gates take ``core_clk`` with the decoder enable folded in.
+     - ``make metric-loop``
+   * - L4
+     - Eighty more gates could raise insertion delay and skew past 380 ps and 60
+       ps.
+     - moderate
+     - As L3. The tree grew from 8 to 10 levels and skew to 56.6 ps at SS with the
+       gates in series, which the fold-in brought back.
+     - ``make clock-report`` at SS and FF
+   * - L5
+     - The gate enables arrive less than a cycle before the gates' clock pins and
+       fan out to many loads.
+     - minor
+     - None needed in the RTL.
+     - sign-off ``slack``, which times every gate's enable pin
+   * - L6
+     - An unknown enable now clocks the flops instead of holding them.
+     - minor
+     - No fault, the stricter behaviour.
+     - the four-state simulation
+   * - L7
+     - Shift through flops behind different gates is untested in the unit bench.
+     - minor
+     - ``scan_en`` opens every gate.
+     - ``make scan-shift`` and sign-off in the shift mode
+   * - L8
+     - The specification did not describe the leaf gates.
+     - minor
+     - Described under Scan and clock gating.
+     - text only
+   * - L9
+     - No power figure backed the change.
+     - minor
+     - None needed in the RTL.
+     - power of runs 7a and 7 in ``runs/``
+   * - L10
+     - A flow step that finds SRAM gates by cell type would also take the leaf
+       gates.
+     - minor
+     - No fault. The flow finds each SRAM gate from the SRAM's clock net.
+     - ``make clock-report``, which lists every SRAM clock pin
+   * - L11
+     - The change edits RTL after freeze.
+     - minor
+     - The change and its reason are recorded in run 7, and both readings are
+       listed here.
+     - text only
+   * - L12
+     - A glitch on an enable or a race between the clocks.
+     - none
+     - No fault found.
+     - the four-state simulation
+   * - F1
+     - The leaf edges with the decoder enable folded in could differ from the gates
+       in series.
+     - none
+     - No fault.
+     - side-by-side simulation of both forms, two-state and four-state, failing
+       once on each of three planted faults
+   * - F2
+     - A leaf flop could remain on the decoder clock.
+     - none
+     - No fault. The leaf array holds no other flop.
+     - text only
+   * - F3
+     - The folded enable adds a gate level and drives 80 gates, while each gate's
+       clock pin now sees the edge earlier.
+     - moderate
+     - None needed in the RTL.
+     - sign-off ``slack`` at SS and FF, which times every gate's enable pin
+   * - F4
+     - The metric loop loses the clock path that its launch and capture shared
+       through the decoder gate.
+     - moderate
+     - None needed in the RTL.
+     - ``make metric-loop`` (48.5 ps in run 7, 50.4 ps in run 6)
+   * - F5
+     - The new latch model for a gate behind a gated clock and in scan.
+     - none
+     - No fault.
+     - text only
+   * - F6
+     - The model change also affects the bank SRAM gates and every gate on the
+       decoder clock, and no bench run was recorded with it.
+     - moderate
+     - None needed.
+     - bench at both sizes with the SRAM checks and the four-state simulation,
+       rerun with the new model
+   * - F7
+     - Releasing a force on the gate latch while the clock is low differs between
+       simulators.
+     - minor
+     - The fault case of the SRAM gate check forces the latch and never releases
+       it.
+     - bench ``+break=sram_gate``
+   * - F8
+     - The unit bench holds the folded enable high, so a mutant that drops it is
+       caught only at the top.
+     - minor
+     - None.
+     - sign-off ``mutants``
+   * - F9
+     - The commit message calls the leaf state one gate deep like every other flop,
+       but the tree engine, trellis unit and bank SRAMs are two gates deep.
+     - minor
+     - The specification says so.
+     - text only
+   * - F10
+     - The 80 leaf gates' clock pins toggle while the decoder is idle.
+     - minor
+     - Accepted. The workload power of run 7 includes it.
+     - power of run 7

@@ -264,7 +264,7 @@ the trellis unit, because every leaf unit copies 222 state bits at each step.
 That is about twice the 82,000 placed cells of the statement of work and
 more than a whole sign-off run fits on the build machine, so the design is
 built with ``SURV = 1``, the lowest accepted value. It synthesizes to about
-65,000 cells and 11,000 flops, which come to about 82,000 placed cells with
+62,000 cells and 11,000 flops, which come to about 72,000 placed cells with
 the clock tree and the hold buffers. The planned size for ``SURV = 2`` with
 this micro-architecture is about 160,000 placed cells. The RTL and the
 testbench keep both values working.
@@ -478,6 +478,53 @@ on a synchronizer's first stage. The 32 ``scan_in`` and ``scan_out`` ports
 stand in the RTL, with ``scan_out`` driven low until the chains are stitched
 after placement. Every clock gate is an ``ICG`` cell whose test enable is
 ``scan_en``.
+
+Synthesis infers a gate for every register whose enable it can take, with
+one gate for each distinct enable. The RTL instantiates the decoder gate,
+one gate in each SRAM wrapper and five gates in each leaf unit. The leaf
+state is updated from the choice logic at every step, and synthesis takes no
+enable from that form, so the RTL groups the state by the condition that
+writes it (the stage-16 LLRs, the stage-8 LLRs, the stage-4 and stage-2 LLRs
+with the penalties, the block bits, the partial sums A) and gates each group.
+The decoder's enable is folded into these five enables, so that the leaf
+state sits behind one gate on ``core_clk`` instead of behind the decoder gate
+and its own. The tree engine, the trellis unit and the bank SRAMs stay behind
+the decoder gate and the gates inferred below it. The final
+netlist of run 7 has the following gates and gated flops, as
+``make clock-gating`` counts them.
+
+==============  ========  ============  ======  ======  ======
+Unit            Inferred  Instantiated  Flops   Gated   Share
+==============  ========  ============  ======  ======  ======
+pacd_ahb        66        0             401     363     90.5%
+pacd_banks      70        8             400     400     100%
+pacd_cdc        102       0             729     608     83.4%
+pacd_channel    299       0             1,794   1,792   99.9%
+pacd_control    89        0             670     526     78.5%
+pacd_decisions  5         2             27      25      92.6%
+pacd_ingress    151       2             941     888     94.4%
+pacd_leaf       0         80            3,552   3,552   100%
+pacd_traceback  102       0             637     595     93.4%
+pacd_tree       53        0             1,708   1,708   100%
+pacd_trellis    30        0             197     197     100%
+other           0         1             6       0       0%
+total           967       93            11,062  10,654  96.3%
+==============  ========  ============  ======  ======  ======
+
+All 12 SRAM clock pins are gated. The decoder gate is counted under "other",
+with the four flops of the two reset synchronizers and two flops of the top
+level. Of the 408 flops behind no gate, most are counters and state machines
+that change on almost every cycle of their domain, the synchronizers, and
+registers of fewer than four bits, for which a gate costs more than it
+saves. Some registers behind a gate still hold through a multiplexer on a
+further condition (``u_ahb.mask`` on a write strobe, 256 bits). The 32 bits of
+``u_traceback.word`` keep an enable on the flop, because each bit has an
+enable of its own. The 16 bits of ``u_trellis.valid`` share the metrics'
+enable, yet synthesis left them on enable flops without a gate, for a reason
+that is not known. The block bits,
+the partial sums A and the LLRs of leaf paths 0 and 15 can take their own
+value through the candidate pick, which is data and not an enable, so the
+count of hold multiplexers lists them as well.
 
 Floorplan
 ---------

@@ -1,0 +1,340 @@
+Giau-PACD integration
+=====================
+
+Giau-PACD is delivered as ``giau_pacd``, one flat ASAP7 macro that holds the
+decoder, its AHB-Lite slave and 12 SRAM macros (eight ``fakeram7_64x256``
+banks, two ``fakeram_256x64`` decision SRAMs and two ``fakeram7_64x28``
+ingress buffers). The decoder runs on ``core_clk`` at 1.1 GHz and the slave
+on ``fab_clk`` at 400 MHz, and the two clocks are asynchronous to each other.
+The routed block holds |cell_count| cells. Its signals are routed on M2 to
+M7, while M8 and M9 carry only the supply mesh, whose straps are the VDD and
+VSS pins. The ports and registers are described in :doc:`interface`, and
+the decoding rule and the floorplan in :doc:`specification`.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the lower left corner. The
+core lies 2.16 um inside it on every side.
+
+=====  ==================  ==========
+Box    Size (um)           Area (um2)
+=====  ==================  ==========
+Die    251.424 x 157.140   39,509
+Core   247.104 x 152.820   37,762
+=====  ==================  ==========
+
+The 225 signal pins stand on the west (35), east (35) and south (155) edges,
+and none on the north edge. The stream pins are on M4 in the middle band
+between the two bank rows (y from 51.12 to 106.02 um). Each stream interface
+is placed as one group in the order of the table with y ascending, so bit 0
+of a bus is its southernmost pin, and the pin placer chooses where the group
+sits in the band. The other pins are on M5 in the gap of the south bank row
+(x from 107.108 to 133.056 um). Only ``core_clk`` has a fixed place there.
+The pin placer orders the rest to shorten their wires, so take each position
+from the LEF abstract.
+
+======================  ===  ====  =====  =====  =============================================
+Pin                     Dir  Bits  Edge   Layer  Order along the edge
+======================  ===  ====  =====  =====  =============================================
+s_axis_tdata[31:0]      in   32    west   M4     first of the west group, bit 0 to the south
+s_axis_tlast            in   1     west   M4     above s_axis_tdata[31]
+s_axis_tvalid           in   1     west   M4     above s_axis_tlast
+s_axis_tready           out  1     west   M4     last of the west group, northernmost
+m_axis_tdata[31:0]      out  32    east   M4     first of the east group, bit 0 to the south
+m_axis_tlast            out  1     east   M4     above m_axis_tdata[31]
+m_axis_tvalid           out  1     east   M4     above m_axis_tlast
+m_axis_tready           in   1     east   M4     last of the east group, northernmost
+core_clk                in   1     south  M5     fixed at x = 125.712 um, the die centre
+fab_clk                 in   1     south  M5     pin placer
+core_rst_n              in   1     south  M5     pin placer
+fab_rst_n               in   1     south  M5     pin placer
+ahb_hsel                in   1     south  M5     pin placer
+ahb_haddr[11:0]         in   12    south  M5     pin placer
+ahb_htrans[1:0]         in   2     south  M5     pin placer
+ahb_hwrite              in   1     south  M5     pin placer
+ahb_hsize[2:0]          in   3     south  M5     pin placer
+ahb_hwdata[31:0]        in   32    south  M5     pin placer
+ahb_hready              in   1     south  M5     pin placer
+ahb_hreadyout           out  1     south  M5     pin placer
+ahb_hrdata[31:0]        out  32    south  M5     pin placer
+ahb_hresp               out  1     south  M5     pin placer
+scan_en                 in   1     south  M5     pin placer
+scan_in[31:0]           in   32    south  M5     pin placer
+scan_out[31:0]          out  32    south  M5     pin placer
+======================  ===  ====  =====  =====  =============================================
+
+Bits 31 to 24 of ``s_axis_tdata``, ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``
+are not read by the logic.
+
+Clock entry
+-----------
+
+``core_clk`` enters on M5 at the centre of the south edge (x = 125.712 um,
+on the nearest track), in the gap that the south bank row leaves for the
+clock entry and the AHB slave. ``fab_clk`` enters on M5 in the same gap.
+The periods are 909 ps on ``core_clk`` and 2500 ps on ``fab_clk`` in the
+functional mode, and 10 ns on both in the shift mode. Both trees are built
+from LVT buffers without inverters. The clock gate of each SRAM hangs from
+the tree net whose arrival brings the SRAM clock pin closest to the median
+arrival of the flops at SS, so the SRAM clock pins are balanced with the
+flops. The arrivals below are those of the rising edge at the flops and SRAM
+clock pins, measured from the clock port with the 5% derates of the
+constraints. On ``core_clk`` the insertion delay must stay at or below
+380 ps and the skew at or below 60 ps at both corners.
+
+=============================  ===================  ===================  ==================  ==================
+Figure (ps)                    core_clk, SS         core_clk, FF         fab_clk, SS         fab_clk, FF
+=============================  ===================  ===================  ==================  ==================
+Mean arrival at the registers  |core_mean_ss|       |core_mean_ff|       |fab_mean_ss|       |fab_mean_ff|
+Insertion delay                |core_insertion_ss|  |core_insertion_ff|  |fab_insertion_ss|  |fab_insertion_ff|
+Skew                           |core_skew_ss|       |core_skew_ff|       |fab_skew_ss|       |fab_skew_ff|
+=============================  ===================  ===================  ==================  ==================
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the block's
+registers, not from the clock port, because the constraints refer each delay
+to the register whose arrival lies nearest that mean. You must therefore
+clock each neighbour so that its registers see the edge at the mean arrival
+given above. Every input is driven by a ``BUFx2_ASAP7_75t_R`` (the clock
+ports too), and every output drives 4 fF, the AHB outputs 10 fF. The clock
+uncertainty is 27 ps for setup and 8 ps for hold on ``core_clk``, and 75 ps
+and 8 ps on ``fab_clk``. On-chip variation is a derate of 5% on cell and net
+delays, and of 10% on the SRAM cells.
+
+The minimum delay is 0 ps on every port, in both directions. The neighbour
+may therefore change its outputs at the edge, and its own capture needs no
+hold time past the edge. The maximum delay is the neighbour's share of the
+period. On an input it covers the neighbour's launch and the wire, and on an
+output the wire, the neighbour's logic and its setup.
+
+=================================  ========  ===========  ==========================
+Ports                              Clock     Maximum      Neighbour
+=================================  ========  ===========  ==========================
+s_axis_* (ingress)                 core_clk  360 ps       demapper, adjacent
+m_axis_* (egress)                  core_clk  410 ps       MAC buffer, adjacent
+ahb_*                              fab_clk   1250 ps      bridge across the die
+scan_en, scan_in[29:0],            core_clk  227.25 ps    tester path, a quarter
+scan_out[29:0]                                            period
+scan_in[31:30], scan_out[31:30]    fab_clk   625 ps       tester path, a quarter
+                                                          period
+=================================  ========  ===========  ==========================
+
+The reset pins carry no budget and assume nothing of their source. Each is
+bounded to 909 ps from the pin to the first stage of its synchronizer,
+without clock latency and without a hold check. The crossings between the
+two clocks are bounded to 909 ps in the same way.
+
+At sign-off the block closes with these worst slacks.
+
+=======  ==================  ==================  ==================  ==================
+Mode     Setup at SS (ps)    Hold at SS (ps)     Setup at FF (ps)    Hold at FF (ps)
+=======  ==================  ==================  ==================  ==================
+func     |func_setup_ss|     |func_hold_ss|      |func_setup_ff|     |func_hold_ff|
+shift    |shift_setup_ss|    |shift_hold_ss|     |shift_setup_ff|    |shift_hold_ff|
+=======  ==================  ==================  ==================  ==================
+
+Supplies
+--------
+
+VDD and VSS are pins on M8 and M9 only. Both layers carry a mesh of 2 um
+straps, VDD and VSS alternating 1 um apart, so each net covers a third of
+each layer. Stacked vias join the mesh to the M5 straps, which reach the M6
+straps and the M1 and M2 cell rails. The abstract has no obstruction on M8
+or M9, so that your grid can land on the straps.
+
+=====  ==========  ==========  ============  ======================
+Layer  Direction   Width (um)  Pitch (um)    Role
+=====  ==========  ==========  ============  ======================
+M8     horizontal  2.0         6.0 per net   supply pins, mesh
+M9     vertical    2.0         6.0 per net   supply pins, bump feed
+=====  ==========  ==========  ============  ======================
+
+The IR figure assumes a flip-chip bump array above the block with one bump
+of each rail on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and VSS offset
+by half a pitch in both directions. That gives 15 bumps a rail over the die.
+Each bump feeds the M9 strap of its net nearest to its centre, at most 3 um
+away, at the points below. If your package places the bumps elsewhere, the
+IR figure does not hold, and the analysis must be run again with your points
+as its power sources.
+
+=====  ========================================  ===============
+Rail   x of the fed M9 strap (um)                y (um)
+=====  ========================================  ===============
+VDD    24.16, 72.16, 126.16, 174.16, 222.16      25, 75, 125
+VSS    51.16, 99.16, 147.16, 201.16, 249.16      50, 100, 150
+=====  ========================================  ===============
+
+The analysis runs at SS with the workload's power, |power_total| mW in all.
+It takes each SRAM's power from its Liberty model, which books 1.345 pJ at
+every clock edge, and adds 1.5 mW per ``fakeram7_64x256``, 0.8 mW per
+``fakeram_256x64`` and 0.3 mW per ``fakeram7_64x28``, 14.2 mW for the 12
+macros. The static IR drop is |ir_vdd| % on VDD and |ir_vss| % on VSS,
+against a limit of 2% of the supply on each rail.
+
+Resets
+------
+
+Each domain has an active-low reset pin, which may change at any time and
+enters the domain through a two-flop synchronizer. No ASAP7 scan flop has an
+asynchronous reset, so assertion is synchronized as well as release, and
+both clocks must run while either reset is active. The synchronized reset
+closes the domain's port registers first and holds the logic behind them
+from one cycle later. No reset pin gates a port directly, so a reset edge
+never makes an output glitch.
+
+==========  ========  ==========================================================
+Pin         Domain    At the ports, with the other domain running
+==========  ========  ==========================================================
+core_rst_n  core_clk  ``s_axis_tready`` and ``m_axis_tvalid`` fall at most three
+                      ``core_clk`` edges after the pin falls, and a word offered
+                      on the egress is dropped. After the pin rises the ingress
+                      takes a beat from the fourth edge on, as the first beat of
+                      a new codeword. The AHB slave keeps answering, and
+                      STATUS.CORE_RESET shows the reset.
+fab_rst_n   fab_clk   The AHB registers return to their reset values. A transfer
+                      whose address phase arrives during the reset is held with
+                      ``ahb_hreadyout`` low until the domain leaves reset and is
+                      then answered with ERROR. With no transfer pending,
+                      ``ahb_hreadyout`` stays high. The streams keep running.
+==========  ========  ==========================================================
+
+After a core reset the staged mask is all frozen, so software must commit
+the mask again. At power-up both resets are active, and the bus master must
+not address the slave before ``fab_rst_n`` has risen. The full rules are in
+:doc:`interface`, section Resets.
+
+Scan
+----
+
+Every flop is an ``SDFH`` rising-edge scan flop, and every clock gate an
+``ICG`` cell whose test enable is ``scan_en``. The 32 chains are stitched in
+placement order and cut to near-equal lengths within each domain, at most
+540 flops against a limit of 600. No chain crosses a domain or ends on the
+first stage of a synchronizer. A chain links ``QN`` to ``SI``, so it may
+invert, and the chain walk of ``make scan-shift`` lists the length and
+polarity of every chain.
+
+=======  ========  ===============================  ===================
+Chains   Domain    Ports                            Flops a chain
+=======  ========  ===============================  ===================
+0 to 29  core_clk  scan_in[29:0], scan_out[29:0]    |scan_core_length|
+30, 31   fab_clk   scan_in[31:30], scan_out[31:30]  |scan_fab_length|
+=======  ========  ===============================  ===================
+
+In the shift mode both clocks run at 10 ns (100 MHz) and ``scan_en`` is
+held high, so every flop loads its scan input and every clock gate is open.
+Every signal port but the resets then has a quarter period (2500 ps) each
+way, against ``fab_clk`` for the AHB ports and chains 30 and 31, and against
+``core_clk`` for the stream ports, ``scan_en`` and chains 0 to 29. The reset
+pins and the crossings keep their 909 ps bounds. The shift check simulates
+the routed netlist at 10 ns with both resets high and ``scan_en`` raised
+before the first shift edge. In the functional mode ``scan_en`` is held low
+at sign-off, but the layout flow leaves it free so that the shift paths are
+repaired as well.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/giau_pacd/views``. Each
+Liberty view and its SPEF are written in a session that loads one corner
+only, because with both loaded the fast view would take the slow
+clock-to-output and hide hold misses at the top.
+
+=======================  =========================================================
+File                     Content, and how it is made
+=======================  =========================================================
+giau_pacd.gds            routed DEF merged by KLayout with the cell layouts of the
+                         three thresholds. The SRAMs have no layout in the kit and
+                         stay empty cells of their masters' names.
+giau_pacd.lef            abstract of the routed design with the outline, the
+                         signal pins, VDD and VSS on M8 and M9, and obstructions
+                         over the whole die on M1 to M7. It is written in the SS
+                         session with the clock ports marked as clocks.
+giau_pacd_ss.lib,        timing model of the routed design with its extracted
+giau_pacd_ff.lib         parasitics, from the functional constraints without the
+                         driving cells and with ``scan_en`` free
+giau_pacd.v              final netlist, written after routing without fillers
+                         and tap cells
+giau_pacd_ss.spef,       parasitics extracted from the routed design with the
+giau_pacd_ff.spef        kit's extraction rules
+giau_pacd_func.sdc,      copies of the block's sign-off constraints of each mode
+giau_pacd_shift.sdc
+=======================  =========================================================
+
+The Liberty arcs count from the edge at the clock port, so they hold the
+block's insertion delay. Because the model keeps ``scan_en`` free, it holds
+the shift paths beside the functional ones. Both mode SDCs source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which refers each budget
+to the mean register arrival. You must provide that file or replace the
+calls before you read the SDCs in your own tools.
+
+``make check-views`` holds the views to the routed design. It checks the
+abstract against the routed DEF for the outline, the direction, layer and
+shape of every signal pin, VDD and VSS on M8 and M9, and the obstructions.
+At each corner it then times the flat netlist with its SPEF and the model
+in a wrapper, under the constraints the model was written from, and
+compares them port by port on at least one bit of every bus and every
+single-bit port but the resets. The values compared are the setup and hold
+requirement at each input, the latest and earliest output arrival, the
+minimum period of each clock port and the pin capacitances.
+
+A timing value of the model may be optimistic by at most 2 ps and
+pessimistic by at most 10 ps, and a pin capacitance may differ by 0.02 fF or
+2%, whichever is larger. The pessimistic allowance is wider because the
+model writer gives the AO and OA cells longer maximum and shorter minimum
+delays than the timer of the flat design does. A pessimistic arc costs
+margin at the top but hides no violation. The worst timing difference is
+|views_ss| at SS and |views_ff| at FF.
+
+Estimates
+---------
+
+The kit's SRAM models have a typical Liberty view only, which the flow loads
+at both SS and FF. The SS and FF timing of the SRAM pins is therefore the
+typical timing under a derate of 10% (0.90 early, 1.10 late) in place of the
+5% of the cells. A ``fakeram7_64x256`` read, 218 ps at its typical view,
+counts as 240 ps late. The slack of every path to or from an SRAM pin rests
+on this estimate at both corners, and so do the arrival at the SRAM clock
+pins and the skew. At FF the derated typical delay can exceed the real one,
+so the hold margin after an SRAM output is the least certain. The SRAM power
+is booked at 1.345 pJ a clock edge from the same view, so the total power
+and the IR drop are estimates as well, with the fixed macro powers added.
+
+Every port meets a flop or a clock gate before any SRAM pin, so the port
+arcs of the Liberty views do not depend on the SRAM models. The SRAMs have
+no layout in the GDS either. When you replace them with the real macros'
+views, all of these figures must be checked again.
+
+.. Release figures
+
+.. |cell_count| replace:: TBD
+.. |core_mean_ss| replace:: TBD
+.. |core_mean_ff| replace:: TBD
+.. |core_insertion_ss| replace:: TBD
+.. |core_insertion_ff| replace:: TBD
+.. |core_skew_ss| replace:: TBD
+.. |core_skew_ff| replace:: TBD
+.. |fab_mean_ss| replace:: TBD
+.. |fab_mean_ff| replace:: TBD
+.. |fab_insertion_ss| replace:: TBD
+.. |fab_insertion_ff| replace:: TBD
+.. |fab_skew_ss| replace:: TBD
+.. |fab_skew_ff| replace:: TBD
+.. |func_setup_ss| replace:: TBD
+.. |func_hold_ss| replace:: TBD
+.. |func_setup_ff| replace:: TBD
+.. |func_hold_ff| replace:: TBD
+.. |shift_setup_ss| replace:: TBD
+.. |shift_hold_ss| replace:: TBD
+.. |shift_setup_ff| replace:: TBD
+.. |shift_hold_ff| replace:: TBD
+.. |power_total| replace:: TBD
+.. |ir_vdd| replace:: TBD
+.. |ir_vss| replace:: TBD
+.. |scan_core_length| replace:: TBD
+.. |scan_fab_length| replace:: TBD
+.. |views_ss| replace:: TBD
+.. |views_ff| replace:: TBD
