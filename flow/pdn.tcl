@@ -31,11 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps at half the core pitch over each macro, 216 nm wide so that every crossing
 # with an M4 supply pin takes the kit's wide power via of two bar cuts, joined to the core grid's M6
-# and, by stacks as in the core grid, to M8
+# and, by stacks as in the core grid, to M8. Three columns of cuts would leave M7 landings 192 nm
+# wide, an even multiple of the 32 nm minimum that M7 may not be, so the stacks take two.
 define_pdn_grid -name sram -macro -cells $sram_masters -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 6 -max_columns 2
 
 pdngen
