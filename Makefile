@@ -62,7 +62,7 @@ finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 VIEW_COPIES = $(addprefix $(BUILD_DIR)/views/$(DESIGN_NAME),.gds .v _func.sdc _shift.sdc)
 views: $(foreach corner,ss ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).spef) \
-    $(VIEW_COPIES)
+    $(BUILD_DIR)/views/$(DESIGN_NAME).lef $(VIEW_COPIES)
 
 # Clock tree and timing repair
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
@@ -121,6 +121,10 @@ $(BUILD_DIR)/views/ss.stamp $(BUILD_DIR)/views/ff.stamp: $(BUILD_DIR)/6_final.od
 
 $(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/views/%.stamp
 	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/$*.log
+
+# The slow corner's session writes the abstract too; run it again if the abstract alone is missing
+$(BUILD_DIR)/views/$(DESIGN_NAME).lef: $(BUILD_DIR)/views/$(DESIGN_NAME)_ss.lib
+	@test -f $@ || { VIEW_CORNER=ss $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/ss.log; }
 
 # Merged GDS, final netlist and the constraints of both modes beside them
 $(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_final.gds
