@@ -61,12 +61,13 @@ set_output_delay {*}$fab_outside -max $shift_budget $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
 # The reset pins are asynchronous and reach only the first stage of a two-flop synchronizer.
-# Bound that wire to one core period instead of timing it to a clock, and drop its hold check.
+# Bound that wire to the functional core period of 909 ps, as in functional mode, instead of timing
+# it to a clock, and drop its hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # The clocks are asynchronous. Only synchronizer inputs and held handshake payloads cross, so bound
-# each crossing to one core period, as in functional mode.
+# each crossing to the functional core period of 909 ps, as in functional mode.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
