@@ -78,10 +78,14 @@ functional mode, and 10 ns on both in the shift mode. Both trees are built
 from LVT buffers without inverters. The clock gate of each SRAM hangs from
 the tree net whose arrival brings the SRAM clock pin closest to the median
 arrival of the flops at SS, so the SRAM clock pins are balanced with the
-flops. The arrivals below are those of the rising edge at the flops and SRAM
-clock pins, measured from the clock port with the 5% derates of the
-constraints. On ``core_clk`` the insertion delay must stay at or below
-380 ps and the skew at or below 60 ps at both corners.
+flops. On ``core_clk`` the insertion delay must stay at or below 380 ps and
+the skew at or below 60 ps at both corners. The table gives the figures of
+the release run. The mean arrival is sign-off's, midway between the early
+and late edge at the registers, and is the reference of the port budgets.
+The insertion delay and skew of ``core_clk`` are ``make clock-report``'s,
+over the late rising edge at every flop and SRAM clock pin with the 5%
+derates of the constraints. Those of ``fab_clk`` come from the flow's final
+report, since the clock report covers ``core_clk`` only.
 
 =============================  ===================  ===================  ==================  ==================
 Figure (ps)                    core_clk, SS         core_clk, FF         fab_clk, SS         fab_clk, FF
@@ -310,31 +314,31 @@ views, all of these figures must be checked again.
 
 .. Release figures
 
-.. |cell_count| replace:: TBD
-.. |core_mean_ss| replace:: TBD
-.. |core_mean_ff| replace:: TBD
-.. |core_insertion_ss| replace:: TBD
-.. |core_insertion_ff| replace:: TBD
-.. |core_skew_ss| replace:: TBD
-.. |core_skew_ff| replace:: TBD
-.. |fab_mean_ss| replace:: TBD
-.. |fab_mean_ff| replace:: TBD
-.. |fab_insertion_ss| replace:: TBD
-.. |fab_insertion_ff| replace:: TBD
-.. |fab_skew_ss| replace:: TBD
-.. |fab_skew_ff| replace:: TBD
-.. |func_setup_ss| replace:: TBD
-.. |func_hold_ss| replace:: TBD
-.. |func_setup_ff| replace:: TBD
-.. |func_hold_ff| replace:: TBD
-.. |shift_setup_ss| replace:: TBD
-.. |shift_hold_ss| replace:: TBD
-.. |shift_setup_ff| replace:: TBD
-.. |shift_hold_ff| replace:: TBD
-.. |power_total| replace:: TBD
-.. |ir_vdd| replace:: TBD
-.. |ir_vss| replace:: TBD
-.. |scan_core_length| replace:: TBD
-.. |scan_fab_length| replace:: TBD
-.. |views_ss| replace:: TBD
-.. |views_ff| replace:: TBD
+.. |cell_count| replace:: 72,422
+.. |core_mean_ss| replace:: 288.1
+.. |core_mean_ff| replace:: 168.0
+.. |core_insertion_ss| replace:: 330.6
+.. |core_insertion_ff| replace:: 195.2
+.. |core_skew_ss| replace:: 30.0
+.. |core_skew_ff| replace:: 26.8
+.. |fab_mean_ss| replace:: 197.4
+.. |fab_mean_ff| replace:: 115.6
+.. |fab_insertion_ss| replace:: 221.8
+.. |fab_insertion_ff| replace:: 131.2
+.. |fab_skew_ss| replace:: 9.9
+.. |fab_skew_ff| replace:: 8.7
+.. |func_setup_ss| replace:: +28.9
+.. |func_hold_ss| replace:: +27.1
+.. |func_setup_ff| replace:: +287.9
+.. |func_hold_ff| replace:: +8.8
+.. |shift_setup_ss| replace:: +354.5
+.. |shift_hold_ss| replace:: +27.1
+.. |shift_setup_ff| replace:: +628.3
+.. |shift_hold_ff| replace:: +8.8
+.. |power_total| replace:: 37.8
+.. |ir_vdd| replace:: 1.51
+.. |ir_vss| replace:: 1.53
+.. |scan_core_length| replace:: 346 or 347
+.. |scan_fab_length| replace:: 337
+.. |views_ss| replace:: 6.85 ps (pessimistic, the minimum period of core_clk)
+.. |views_ff| replace:: 5.30 ps (pessimistic, the same value)
