@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/unit_a
+build=${UNIT_BUILD:-build}/unit_a
 seed=${SEED:-1}
 jobs=4
 failures=0
@@ -81,6 +81,39 @@ run_broken() {
   fi
 }
 
+# Run a bench on a mutated copy of the RTL, which must fail
+run_mutant() {
+  local name=$1 surv=$2 mutant=$3
+  local log="$build/mutant_${mutant}_$surv.log"
+  say "run $name SURV=$surv on the RTL mutant '$mutant', expecting a failure"
+  if "$build/${mutant}_$surv/sim" +seed="$seed" > "$log" 2>&1; then
+    say "FAIL $name SURV=$surv passed on the RTL mutant '$mutant'"
+    failures=$((failures + 1))
+  elif grep -q "^ERROR" "$log"; then
+    say "ok, $(grep -o "with [0-9]* errors" "$log"), first $(grep -m 1 "^ERROR" "$log")"
+  else
+    tail -10 "$log"
+    say "FAIL $name SURV=$surv ended without reporting a mismatch on the RTL mutant '$mutant'"
+    failures=$((failures + 1))
+  fi
+}
+
+# Write the mutated RTL files of one mutant
+write_mutant() {
+  local mutant=$1
+  rm -rf "$build/rtl_$mutant"
+  if ! python3 tests/cases/mutants/write_mutant.py "$mutant" "$build/rtl_$mutant" > "$build/write_$mutant.log" 2>&1; then
+    cat "$build/write_$mutant.log"
+    say "FAIL writing the RTL mutant '$mutant'"
+    failures=$((failures + 1))
+    return 1
+  fi
+}
+
+write_mutant scan_not_reset
+write_mutant leaf_g_saturation
+write_mutant leaf_g_difference
+
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
        tests/unit/trellis/tb_pacd_trellis.sv; then
@@ -91,11 +124,25 @@ for surv in 1 2; do
       run_broken trellis "$surv" guard
     fi
   fi
+  if [ -f "$build/rtl_scan_not_reset/pacd_trellis.sv" ] &&
+     build_bench scan_not_reset "$surv" tb_pacd_trellis rtl/pacd_pkg.sv "$build/rtl_scan_not_reset/pacd_trellis.sv" \
+       tests/unit/trellis/tb_pacd_trellis.sv; then
+    run_mutant trellis "$surv" scan_not_reset
+  fi
   if build_bench leaf "$surv" tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/pacd_leaf.sv rtl/pacd_leaf_array.sv \
        tests/unit/leaf/tb_pacd_leaf_array.sv; then
     run_pass leaf "$surv"
     run_broken leaf "$surv" gsign
     run_broken leaf "$surv" partial
+  fi
+done
+
+# Check the leaf mutants at SURV=1 alone, the size that is built, because each leaf array build takes about 40 s
+for mutant in leaf_g_saturation leaf_g_difference; do
+  if [ -f "$build/rtl_$mutant/pacd_leaf.sv" ] &&
+     build_bench "$mutant" 1 tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv \
+       "$build/rtl_$mutant/pacd_leaf.sv" "$build/rtl_$mutant/pacd_leaf_array.sv" tests/unit/leaf/tb_pacd_leaf_array.sv; then
+    run_mutant leaf 1 "$mutant"
   fi
 done
 

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_p"
+build="${UNIT_BUILD:-$root/build}/unit_p"
 bench="$root/tests/unit/periph"
 threads=4
 failures=0
@@ -83,6 +83,34 @@ run_broken() {
   fi
 }
 
+# Run a bench built on a mutated copy of the RTL, which must fail
+run_mutant() {
+  name=$1
+  seed=$2
+  log="$build/$name.seed$seed.log"
+  if "$build/$name/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1; then
+    report "$name seed $seed PASSED, the bench misses this RTL mutant"
+    failures=$((failures + 1))
+  elif grep -q 'Assertion failed' "$log"; then
+    report "$name seed $seed failed as it must"
+    grep -m 1 'Assertion failed' "$log"
+  else
+    report "$name seed $seed ended without a mismatch, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Write the mutated RTL files of one mutant
+write_mutant() {
+  rm -rf "$build/rtl_$1"
+  if python3 tests/cases/mutants/write_mutant.py "$1" "$build/rtl_$1" > "$build/write_$1.log" 2>&1; then
+    return 0
+  fi
+  report "writing the RTL mutant $1 FAILED, see $build/write_$1.log"
+  failures=$((failures + 1))
+  return 1
+}
+
 rtl="rtl"
 models="tb/models"
 
@@ -113,12 +141,31 @@ for surv in 1 2; do
   fi
 done
 
+report "traceback bench on the RTL mutant frozen_bit_packed"
+if write_mutant frozen_bit_packed; then
+  for surv in 1 2; do
+    if compile frozen_bit_packed$surv tb_traceback -GSURV=$surv $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv \
+        $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv "$build/rtl_frozen_bit_packed/pacd_traceback.sv" \
+        $models/fakeram_256x64.sv "$bench/tb_traceback.sv"; then
+      run_mutant frozen_bit_packed$surv 1
+      run_mutant frozen_bit_packed$surv 2
+    fi
+  done
+fi
+
 report "AHB and crossing bench"
 if compile ahb_cdc tb_ahb_cdc $rtl/pacd_sync.sv $rtl/pacd_ahb.sv $rtl/pacd_cdc.sv "$bench/tb_ahb_cdc.sv"; then
   for seed in 1 2 3 4; do
     run ahb_cdc $seed
   done
   run_broken ahb_cdc
+fi
+
+report "AHB and crossing bench on the RTL mutant codeword_count_bit19"
+if write_mutant codeword_count_bit19 &&
+    compile codeword_count_bit19 tb_ahb_cdc $rtl/pacd_sync.sv $rtl/pacd_ahb.sv "$build/rtl_codeword_count_bit19/pacd_cdc.sv" \
+      "$bench/tb_ahb_cdc.sv"; then
+  run_mutant codeword_count_bit19 1
 fi
 
 for surv in 1 2; do

@@ -92,6 +92,7 @@ module tb_ahb_cdc;
 
   // Count core events
   bit events_on = 1'b0;
+  bit events_always = 1'b0;
   int codewords_counted = 0;
   int frame_errors_counted = 0;
   int parity_errors_counted = 0;
@@ -106,9 +107,9 @@ module tb_ahb_cdc;
     if (parity_error) begin
       parity_errors_counted++;
     end
-    codeword_done <= events_on && $urandom_range(0, 3) == 0;
-    frame_error <= events_on && $urandom_range(0, 7) == 0;
-    parity_error <= events_on && $urandom_range(0, 5) == 0;
+    codeword_done <= events_on && (events_always || $urandom_range(0, 3) == 0);
+    frame_error <= events_on && (events_always || $urandom_range(0, 7) == 0);
+    parity_error <= events_on && (events_always || $urandom_range(0, 5) == 0);
   end
 
   task automatic stop_events();
@@ -377,6 +378,21 @@ module tb_ahb_cdc;
     // Take a snapshot and a clear together
     write_register(CTRL, 32'hC);
     wait_idle();
+
+    // Count an event every core cycle until the counters pass bit 19
+    $display("ahb_cdc: counters past 2^19");
+    events_always = 1'b1;
+    events_on = 1'b1;
+    repeat ((1 << 19) + $urandom_range(1, 4096)) @(posedge core_clk);
+    stop_events();
+    events_always = 1'b0;
+    if (codewords_counted < (1 << 19)) begin
+      fail("fewer than 2^19 events counted");
+    end
+    snapshot_and_check(codewords_counted, frame_errors_counted, parity_errors_counted);
+    write_register(CTRL, 32'h4);
+    wait_idle();
+    clear_counted();
 
     // Reset the core alone, with a commit issued during the reset
     $display("ahb_cdc: core reset alone");

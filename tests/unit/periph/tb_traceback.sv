@@ -62,7 +62,7 @@ module tb_traceback;
   logic [32:0] held_word;
 
   // Build one codeword's decisions for a random path and queue its words
-  task automatic decode(logic [255:0] codeword_mask, bit codeword_sel);
+  task automatic decode(logic [255:0] codeword_mask, bit codeword_sel, bit first_set = 1'b0);
     logic [255:0] u;
     int state [-1:255];
     int slot [-1:255];
@@ -73,6 +73,9 @@ module tb_traceback;
     logic [31:0] packed_word;
 
     u = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    if (first_set) begin
+      u[0] = 1'b1;
+    end
     state[-1] = 0;
     slot[-1] = 0;
     for (int i = 0; i < 256; i++) begin
@@ -237,6 +240,14 @@ module tb_traceback;
     $display("traceback: K = 0, 256, 37 and others, sink always ready");
     foreach (weights[w]) begin
       decode(mask_with(weights[w]), 1'(selection));
+      selection++;
+    end
+    wait_drain();
+
+    // Leave u(0) set with no information bit, so the only word must still be zero
+    $display("traceback: K = 0 with u(0) = 1");
+    for (int c = 0; c < 2; c++) begin
+      decode('0, 1'(selection), 1'b1);
       selection++;
     end
     wait_drain();

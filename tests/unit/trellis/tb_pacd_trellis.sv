@@ -66,6 +66,7 @@ module tb_pacd_trellis;
   int          reverse_at_321;
   int          invalid_picks;
   int          widest_spread;
+  int          reset_searches;
 
   // Draw a pseudo-random number
   function automatic int unsigned draw();
@@ -370,6 +371,35 @@ module tb_pacd_trellis;
     searches++;
   endtask
 
+  // Reset in the middle of a result search
+  // The scan must stop at the reset, so that no search_done follows it and best_path keeps its reset value.
+  task automatic run_reset_in_search(input int stop);
+    search = 1'b1;
+    @(posedge clk);
+    #1;
+    search = 1'b0;
+    repeat (stop) @(posedge clk);
+    #1;
+    rst = 1'b1;
+    drive_penalties(2);
+    @(posedge clk);
+    #1;
+    rst = 1'b0;
+    for (int p = 0; p < NPATH; p++) begin
+      model_metric[p] = 0;
+      model_valid[p] = 0;
+    end
+    check_flops("after a reset in the search");
+    for (int cycle = 0; cycle < 2 * NPAIR + 2; cycle++) begin
+      if (search_done) fail($sformatf("search_done %0d cycles after a reset that stopped the scan at pair %0d", cycle,
+                                      stop + 1));
+      if (best_path !== 5'd0) fail($sformatf("best path %0d after a reset in the search", best_path));
+      @(posedge clk);
+      #1;
+    end
+    reset_searches++;
+  endtask
+
   // Start a codeword
   task automatic run_init();
     init = 1'b1;
@@ -404,6 +434,7 @@ module tb_pacd_trellis;
     reverse_at_321 = 0;
     invalid_picks = 0;
     widest_spread = 0;
+    reset_searches = 0;
     $display("trellis bench SURV=%0d seed=%0d mutation=%s", SURV, seed, mutation);
 
     // Reset
@@ -454,7 +485,20 @@ module tb_pacd_trellis;
       end
     end
 
-    $display("steps %0d, frozen %0d, idle %0d, searches %0d", steps, frozen_steps, idle_cycles, searches);
+    // Reset at every pair of a search, then decode again
+    for (int stop = 0; stop < NPAIR - 1; stop++) begin
+      int length;
+      length = pick(1, 40);
+      run_init();
+      for (int i = 0; i < length; i++) run_step(1'(draw()), 0);
+      run_reset_in_search(stop);
+    end
+    run_init();
+    for (int i = 0; i < 256; i++) run_step(pick(1, 100) <= 40, 0);
+    run_search();
+
+    $display("steps %0d, frozen %0d, idle %0d, searches %0d, resets in a search %0d", steps, frozen_steps, idle_cycles,
+             searches, reset_searches);
     $display("ties %0d, search ties %0d, invalid picks %0d, widest spread %0d", ties, search_ties, invalid_picks,
              widest_spread);
     $display("guard hits %0d, trails of exactly 320 %0d and 321 %0d, from the lower candidate %0d and %0d", guard_hits,
