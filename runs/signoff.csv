@@ -1,0 +1,15 @@
+name,figure,value
+giau_pacd,bench_cycles_per_codeword,771
+giau_pacd,cell_area_um2,10517.3
+giau_pacd,core_area_um2,37762.4
+giau_pacd,die_area_um2,39508.8
+giau_pacd,excepted_endpoints,1576
+giau_pacd,exceptions,14
+giau_pacd,hold_slack_ns,0.008843
+giau_pacd,max_delays_ns,0.909
+giau_pacd,period_ns,0.909
+giau_pacd,power_mw,37.7965
+giau_pacd,setup_slack_ns,0.028859
+giau_pacd,synth_cells,61738
+giau_pacd,timed_endpoints,50230
+giau_pacd,wire_length_um,654747
