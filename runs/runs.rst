@@ -87,3 +87,25 @@ and the reasoning.
      - 0
      - 0
      - 10,620
+   * - :doc:`r07_clock_gating_and_grid`
+     - c7bab93
+     - 1
+     - sign-off
+     - 61,738
+     - +28.9
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,517
+   * - :doc:`r08_release`
+     - 1a247b9
+     - 1
+     - sign-off, release
+     - 61,738
+     - +28.9
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,517
