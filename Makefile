@@ -94,7 +94,7 @@ equiv-final: $(BUILD_DIR)/6_final.v
 # Picture of the routed layout, signal and clock wires without the grid
 $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 \
-	    PICTURE_WIDTH=900 openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/6_final.picture.log 2>&1
+	    PICTURE_WIDTH=600 openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/6_final.picture.log 2>&1
 
 .PHONY: picture
 picture: $(BUILD_DIR)/6_final.png

@@ -1,0 +1,84 @@
+Release 1.0
+===========
+
+Release 1.0 of Giau-PACD is the design of commit 1a247b9, and later commits
+add only records, documents and unit tests. It is the flat ``giau_pacd``
+macro as the top-level owner receives it: the RTL, the constraints of both
+modes, the flow that builds the layout and its views from them, and the
+records of its sign-off. Sign-off run 8 made it from a clean checkout with
+an empty build folder and gave SIGNOFF PASS, and its figures are recorded in
+``runs/signoff.csv`` (``runs/r08_release.rst``).
+
+Hand-off
+--------
+
+You build every view from the release commit with ``make views``, which
+places them in ``build/giau_pacd/views``. None of them is committed, and
+:doc:`integration` describes each.
+
+=======================  ======================================================
+File                     Content
+=======================  ======================================================
+giau_pacd.gds            the routed layout merged with the standard cells, the
+                         SRAMs as empty cells of their masters' names
+giau_pacd.lef            the abstract: outline, signal pins, VDD and VSS on M8
+                         and M9, obstructions on M1 to M7
+giau_pacd_ss.lib,        timing models of the routed design with its extracted
+giau_pacd_ff.lib         parasitics
+giau_pacd.v              the final netlist
+giau_pacd_ss.spef,       the extracted parasitics
+giau_pacd_ff.spef
+giau_pacd_func.sdc,      the sign-off constraints of each mode
+giau_pacd_shift.sdc
+=======================  ======================================================
+
+The documents that go with them are :doc:`specification`, :doc:`interface`
+and :doc:`integration`.
+
+Figures of the release run
+--------------------------
+
+=====================================  ===========================================
+Figure                                 Run 8
+=====================================  ===========================================
+Setup slack, worst of modes, SS        +28.9 ps
+Hold slack, worst of modes, FF         +8.8 ps
+core_clk insertion delay SS / FF       330.6 / 195.2 ps (at most 380)
+core_clk skew SS / FF                  30.0 / 26.8 ps (at most 60)
+Metric loop at SS                      +59.2 ps, one cycle, no exception
+Static IR drop VDD / VSS               1.51% / 1.53% (at most 2%)
+Workload power at SS                   37.8 mW
+Placed cells                           72,422
+Flops behind a clock gate              10,654 of 11,062 (96.3%), all SRAM clocks
+Cycles a codeword                      771 (at most 1,200)
+DRC markers, LVS                       0, clean
+Lines, branches covered                99.6%, 99.5%
+Mutants caught, all and control        93%, 85%
+=====================================  ===========================================
+
+Open items and known weaknesses
+-------------------------------
+
+No item is open in ``signoff/pending``. These weaknesses remain:
+
+* The SRAM models of the kit have a typical view only, so the timing of
+  every path at an SRAM pin, the SRAM clock arrivals, the power and the IR
+  drop are estimates. The SRAMs have no layout, so DRC, LVS and the GDS take
+  them as black boxes.
+* Each sign-off run checks DRC on 84 of the die's 416 windows. Two more
+  draws were clean on the same layout.
+* The equivalence proofs hold ``scan_en`` low. Shift is covered by the scan
+  shift simulation and by sign-off's shift mode.
+* ``scan_en`` is constrained against ``core_clk`` alone, and at the
+  ``fab_clk`` flops it is bounded only by the 909 ps crossing bound.
+* Sign-off's mutation run leaves five mutants alive: two leaf lane faults, a
+  fault in the egress packing, bit 19 of the codeword counter and the reset
+  of the trellis result scan. The unit benches catch each of them on a
+  mutated copy of the RTL (``tests/unit``). By a reading of the RTL, not a
+  proof, the packing fault and the scan reset cannot show at the ports, so
+  the chip-level bench cannot catch them.
+* The design is built with one survivor per state. The planned value of two
+  doubles the size and is kept working in the RTL and the testbench only.
+* The RTL changed twice after freeze, for the SRAM and leaf state clock
+  gates. Both changes were read by reviewers who had no part in them, and
+  :doc:`design_review` lists their findings.
