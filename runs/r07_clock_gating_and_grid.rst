@@ -157,6 +157,17 @@ are clock buffers in the core, not SRAMs. M5 takes 42 to 52% of a drop that
 is a third to a fifth of run 6's, M1 takes 22% on VSS, and no level above M5
 takes more than 18%.
 
+Report checks
+-------------
+
+``tests/report_faults.sh`` ran on layout 7c with the SPEFs of its sign-off
+run and passed all 9 cases. Among them, the clock report and the metric loop
+were given a SPEF with every tenth net left out, and both failed as they
+must, naming the unannotated nets of the tree and of the worst paths. On the
+full SPEF the 459 unannotated drivers of the design are 448 SRAM read-data
+bits and 11 input ports that nothing reads, none of them on a reported path
+or in the tree.
+
 Not checked
 -----------
 
