@@ -600,12 +600,12 @@ M8     horizontal 2.0         6.0         mesh and supply pins, stacked vias fro
 M9     vertical   2.0         6.0         mesh and supply pins, bump landings
 =====  =========  ==========  ==========  ==========================================
 
-Each bump carries about 4.3 mA (64 mA a rail at the workload's 40 mW, over 15
-bumps), which spreads in M9 and M8 before it reaches the straps below. M8 and
-M9 carry only power, so their straps are as wide as the deck allows (2 um,
-with the 1 um spacing that wide metal needs), and each net covers a third of
-both layers. This lowers their effective sheet resistance from 2.7 to
-1.2 ohm a square against straps of 1.6 um at a 10.8 um pitch.
+Each bump carries about 4.0 mA (60 mA a rail at the workload's 37.8 mW in the
+release run, over 15 bumps), which spreads in M9 and M8 before it reaches the
+straps below. M8 and M9 carry only power, so their straps are as wide as the
+deck allows (2 um, with the 1 um spacing that wide metal needs), and each net
+covers a third of both layers. This lowers their effective sheet resistance
+from 2.7 to 1.2 ohm a square against straps of 1.6 um at a 10.8 um pitch.
 
 Each macro draws its current through its M4 supply pins, nine to 62 rails of
 96 nm per net. The macro straps at 2.7 um keep the drop along a rail between
