@@ -53,6 +53,15 @@ Mutants caught, all / control          93% / 85%              85% / 70%
 Views against the flat design          300 values, 0 outside  see notes
 =====================================  =====================  ============
 
+With the record committed, ``signoff run signoff/giau_pacd.toml --release``
+on the same build (run release_bars) applied the release bars, under which
+nothing may be open, and compared every recorded figure:
+
+.. code-block:: none
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS giau_pacd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked here: the DRC deck ran on one draw of 84 windows, and the other
 two draws (drc5s2, drc5s3) were made on the layout of run 7d. The fault
 cases of the project's checks run in CI and in ``tests/``, not in this run.
