@@ -82,10 +82,13 @@ flops. On ``core_clk`` the insertion delay must stay at or below 380 ps and
 the skew at or below 60 ps at both corners. The table gives the figures of
 the release run. The mean arrival is sign-off's, midway between the early
 and late edge at the registers, and is the reference of the port budgets.
-The insertion delay and skew of ``core_clk`` are ``make clock-report``'s,
-over the late rising edge at every flop and SRAM clock pin with the 5%
-derates of the constraints. Those of ``fab_clk`` come from the flow's final
-report, since the clock report covers ``core_clk`` only.
+The insertion delay and skew are ``make clock-report``'s, over the late
+rising edge at every flop and SRAM clock pin with the 5% derates of the
+constraints and the sign-off parasitics. The skew is the wider of the
+spreads of the early and the late edge. The limits bind ``core_clk`` alone;
+the clock report gives ``fab_clk``, which reaches 674 flops and no SRAM,
+without a limit. Its figures were made on the release run's layout and
+parasitics by the clock report of a later commit (``runs/r09_after_release.rst``).
 
 =============================  ===================  ===================  ==================  ==================
 Figure (ps)                    core_clk, SS         core_clk, FF         fab_clk, SS         fab_clk, FF
@@ -323,10 +326,10 @@ views, all of these figures must be checked again.
 .. |core_skew_ff| replace:: 26.8
 .. |fab_mean_ss| replace:: 197.4
 .. |fab_mean_ff| replace:: 115.6
-.. |fab_insertion_ss| replace:: 221.8
-.. |fab_insertion_ff| replace:: 131.2
-.. |fab_skew_ss| replace:: 9.9
-.. |fab_skew_ff| replace:: 8.7
+.. |fab_insertion_ss| replace:: 219.0
+.. |fab_insertion_ff| replace:: 129.9
+.. |fab_skew_ss| replace:: 10.9
+.. |fab_skew_ff| replace:: 9.2
 .. |func_setup_ss| replace:: +28.9
 .. |func_hold_ss| replace:: +27.1
 .. |func_setup_ff| replace:: +287.9

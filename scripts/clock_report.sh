@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock reports at SS and FF
+# Clock reports of core_clk and fab_clk at SS and FF
 
 set -u
 cd "$(dirname "$0")/.."
@@ -30,39 +30,55 @@ done
 command -v openroad > /dev/null || { echo "clock report: FAIL, no openroad on PATH"; exit 1; }
 mkdir -p "$REPORT_DIR"
 
-# Run both corners side by side, two threads each
+# Run both clocks at both corners side by side, two threads each. core_clk is judged against the
+# requirements' limits; fab_clk, which they don't bound, is reported for the top-level owner.
+runs="core_clk:SS core_clk:FF fab_clk:SS fab_clk:FF"
+report_of() {
+    local clock=$1 corner=$2
+    if [ "$clock" = core_clk ]; then
+        echo "$REPORT_DIR/clock_$corner"
+    else
+        echo "$REPORT_DIR/clock_fab_$corner"
+    fi
+}
 start=$SECONDS
-for corner in SS FF; do
+for run in $runs; do
+    clock=${run%:*}
+    corner=${run#*:}
     spef=SPEF_$corner
-    report=$REPORT_DIR/clock_$corner.rpt
-    rm -f "$report"
-    echo "clock report: $corner on $DEF${!spef:+ with ${!spef}}, log in $REPORT_DIR/clock_$corner.log"
-    REPORT_CORNER=$corner REPORT_DEF=$DEF REPORT_SPEF=${!spef} CLOCK_REPORT=$report \
+    base=$(report_of "$clock" "$corner")
+    rm -f "$base.rpt"
+    echo "clock report: $clock at $corner on $DEF${!spef:+ with ${!spef}}, log in $base.log"
+    REPORT_CLOCK=$clock REPORT_CORNER=$corner REPORT_DEF=$DEF REPORT_SPEF=${!spef} CLOCK_REPORT=$base.rpt \
         timeout 1200 openroad -no_splash -threads 2 -exit scripts/clock_report.tcl \
-        > "$REPORT_DIR/clock_$corner.log" 2>&1 &
-    eval "pid_$corner=$!"
+        > "$base.log" 2>&1 &
+    eval "pid_${clock}_$corner=$!"
 done
 
-# Take each corner's verdict from its report; a run that left none failed
+# Take each run's verdict from its report; a run that left none failed
 failed=0
-for corner in SS FF; do
-    pid=pid_$corner
+for run in $runs; do
+    clock=${run%:*}
+    corner=${run#*:}
+    pid=pid_${clock}_$corner
     wait "${!pid}"
     status=$?
-    report=$REPORT_DIR/clock_$corner.rpt
-    verdict=$(tail -n 1 "$report" 2>/dev/null)
-    if [ $status -eq 0 ] && [ "$verdict" = "clock report $corner: pass" ]; then
-        echo "clock report: $corner pass"
-    elif [ "$verdict" = "clock report $corner: FAIL" ]; then
-        echo "clock report: $corner FAIL"
-        grep -E '^FAIL ' "$report" | sed "s/^/clock report: $corner   /"
+    base=$(report_of "$clock" "$corner")
+    label=$corner
+    [ "$clock" = core_clk ] || label="$clock $corner"
+    verdict=$(tail -n 1 "$base.rpt" 2>/dev/null)
+    if [ $status -eq 0 ] && [ "$verdict" = "clock report $label: pass" ]; then
+        echo "clock report: $label pass"
+    elif [ "$verdict" = "clock report $label: FAIL" ]; then
+        echo "clock report: $label FAIL"
+        grep -E '^FAIL ' "$base.rpt" | sed "s/^/clock report: $label   /"
         failed=$((failed + 1))
     else
-        echo "clock report: $corner FAIL, the run ended with exit $status and no verdict, see $REPORT_DIR/clock_$corner.log"
-        grep -E '^(Error|\[ERROR)' "$REPORT_DIR/clock_$corner.log" | head -n 3 | sed "s/^/clock report: $corner   /"
+        echo "clock report: $label FAIL, the run ended with exit $status and no verdict, see $base.log"
+        grep -E '^(Error|\[ERROR)' "$base.log" | head -n 3 | sed "s/^/clock report: $label   /"
         failed=$((failed + 1))
     fi
 done
-echo "clock report: $((SECONDS - start)) s, reports in $REPORT_DIR/clock_SS.rpt and $REPORT_DIR/clock_FF.rpt"
-echo "clock report: $((2 - failed)) passed, $failed failed"
+echo "clock report: $((SECONDS - start)) s, reports clock_SS.rpt, clock_FF.rpt (core_clk) and clock_fab_SS.rpt, clock_fab_FF.rpt (fab_clk) in $REPORT_DIR"
+echo "clock report: $((4 - failed)) passed, $failed failed"
 [ $failed -eq 0 ]

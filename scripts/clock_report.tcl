@@ -1,22 +1,29 @@
-# Insertion delay and skew of core_clk
+# Insertion delay and skew of core_clk, judged against the requirements' limits, or of fab_clk, which
+# the requirements don't bound and which is reported for the top-level owner
 
 source [file dirname [info script]]/report_design.tcl
-set clock core_clk
+set clock [expr {[info exists ::env(REPORT_CLOCK)] ? $::env(REPORT_CLOCK) : "core_clk"}]
+if {$clock ni {core_clk fab_clk}} {
+    error "REPORT_CLOCK is $clock, not core_clk or fab_clk"
+}
+set judged [expr {$clock eq "core_clk"}]
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT_PS)] ? $::env(CLOCK_INSERTION_LIMIT_PS) : 380}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SKEW_LIMIT_PS) : 60}]
-set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/reports/clock_$corner.rpt"}]
+set report_label [expr {$judged ? $corner : "$clock $corner"}]
+set default_report [expr {$judged ? "build/reports/clock_$corner.rpt" : "build/reports/clock_fab_$corner.rpt"}]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : $default_report}]
 file mkdir [file dirname $report_file]
 set lines [list "$clock insertion delay and skew at $corner" "" \
     [format "%-12s %s" design $def_file]]
 
 # Write the report, print it and leave with the verdict
 proc finish {lines passed} {
-    lappend lines "clock report $::corner: [expr {$passed ? "pass" : "FAIL"}]"
+    lappend lines "clock report $::report_label: [expr {$passed ? "pass" : "FAIL"}]"
     set out [open $::report_file w]
     puts $out [join $lines \n]
     close $out
     puts [join $lines \n]
-    puts "clock report $::corner: written to $::report_file"
+    puts "clock report $::report_label: written to $::report_file"
     exit [expr {$passed ? 0 : 1}]
 }
 
@@ -51,7 +58,8 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
 }
 set falling [llength [all_registers -fall_clock $clock -edge_triggered -clock_pins]]
 
-# Collect the SRAM clock pins, and stop if the timer and the layout disagree on the SRAMs
+# Collect the SRAM clock pins, and stop if the timer and the layout disagree on the SRAMs. Every SRAM
+# is clocked by core_clk, so fab_clk must reach none.
 set sram_cells [get_cells -quiet -filter "is_memory == 1" *]
 set layout_srams 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +75,7 @@ set unclocked_srams {}
 foreach cell $sram_cells {
     set found 0
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[sta::is_clock $pin] && $clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+        if {[sta::is_clock $pin] && $clock in [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }]} {
             lappend sram_pins $pin
             set found 1
         }
@@ -75,6 +83,11 @@ foreach cell $sram_cells {
     if {!$found} {
         lappend unclocked_srams [get_full_name $cell]
     }
+}
+set wrong_srams {}
+if {!$judged} {
+    set wrong_srams [lmap pin $sram_pins { get_full_name $pin }]
+    set unclocked_srams {}
 }
 
 # Trace the tree back from every sink to the port, through each clock input of the cells that drive it
@@ -170,6 +183,10 @@ set skew [expr {max($late_skew, [lindex [spread $arrivals 1] 4])}]
 set passed 1
 lappend lines ""
 foreach {name value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
+    if {!$judged} {
+        lappend lines [format "note  %s %.1f ps, reported only, since the requirements bound core_clk alone" $name $value]
+        continue
+    }
     set verdict pass
     if {$value > $limit} {
         set verdict FAIL
@@ -184,6 +201,10 @@ if {!$::annotation_checked} {
     set passed 0
 } else {
     lappend lines "pass  all [llength $tree_nets] tree nets are annotated from the SPEF"
+}
+if {[llength $wrong_srams] > 0} {
+    lappend lines "FAIL  $clock reaches the SRAM clock pins [join $wrong_srams {, }]"
+    set passed 0
 }
 if {[llength $unclocked_srams] > 0} {
     lappend lines "FAIL  $clock reaches no clock pin of [join $unclocked_srams {, }]"

@@ -52,14 +52,24 @@ expect() {
     fi
 }
 
-# Clock report on a design with no tree, on a missing one, and with a skew limit of 10 ps
+# Clock report on a design with no tree, on a missing one, and with a skew limit of 10 ps, which binds
+# core_clk alone
 expect clock_no_tree fail env REPORT_DIR="$OUT/clock_no_tree" bash scripts/clock_report.sh "$PLACED" -- \
-    "clock report: SS FAIL" "clock report: FF FAIL" "FAIL  no clock tree: core_clk reaches its sinks through no buffer or inverter"
+    "clock report: SS FAIL" "clock report: FF FAIL" "clock report: fab_clk SS FAIL" "clock report: fab_clk FF FAIL" \
+    "FAIL  no clock tree: core_clk reaches its sinks through no buffer or inverter" \
+    "FAIL  no clock tree: fab_clk reaches its sinks through no buffer or inverter"
 expect clock_no_layout fail env REPORT_DIR="$OUT/clock_no_layout" bash scripts/clock_report.sh "$OUT/absent.def" -- \
-    "clock report: SS FAIL, the run ended with exit 1 and no verdict" "clock report: 0 passed, 2 failed"
+    "clock report: SS FAIL, the run ended with exit 1 and no verdict" \
+    "clock report: fab_clk FF FAIL, the run ended with exit 1 and no verdict" "clock report: 0 passed, 4 failed"
 expect clock_skew_10ps fail env REPORT_DIR="$OUT/clock_skew_10ps" CLOCK_SKEW_LIMIT_PS=10 \
     bash scripts/clock_report.sh "$TREE" -- \
-    "clock report: SS FAIL" "clock report: FF FAIL" "FAIL  skew" "ps, at most 10 ps"
+    "clock report: SS FAIL" "clock report: FF FAIL" "FAIL  skew" "ps, at most 10 ps" \
+    "clock report: fab_clk SS pass" "clock report: fab_clk FF pass" "clock report: 2 passed, 2 failed"
+
+# A clock that the script doesn't know
+expect clock_unknown fail env REPORT_CLOCK=ref_clk REPORT_CORNER=SS REPORT_DEF="$TREE" \
+    timeout 1200 openroad -no_splash -threads 2 -exit scripts/clock_report.tcl -- \
+    "REPORT_CLOCK is ref_clk, not core_clk or fab_clk"
 
 # Threshold share of a DEF with too many SLVT cells, and of one whose SLVT cells are mostly fill
 expect slvt_over fail python3 scripts/slvt_share.py "$cases/slvt_over.def" -- \
@@ -87,7 +97,8 @@ for corner in SS FF; do
 done
 expect clock_unannotated fail env REPORT_DIR="$OUT/clock_unannotated" bash scripts/clock_report.sh "$ROUTED" \
     --spef-ss "$OUT/dropped_SS.spef" --spef-ff "$OUT/dropped_FF.spef" -- \
-    "clock report: SS FAIL" "clock report: FF FAIL" "tree nets have no parasitics in the SPEF"
+    "clock report: SS FAIL" "clock report: FF FAIL" "clock report: fab_clk SS FAIL" "clock report: fab_clk FF FAIL" \
+    "tree nets have no parasitics in the SPEF"
 expect metric_unannotated fail env METRIC_REPORT="$OUT/metric_unannotated.rpt" REPORT_DEF="$ROUTED" \
     REPORT_SPEF="$OUT/dropped_SS.spef" timeout 1200 openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl -- \
     "nets of the worst paths have no parasitics in the SPEF" "metric loop SS: FAIL"
