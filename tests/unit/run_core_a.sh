@@ -113,6 +113,7 @@ write_mutant() {
 write_mutant scan_not_reset
 write_mutant leaf_g_saturation
 write_mutant leaf_g_difference
+write_mutant leaf_g_always_saturated
 
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
@@ -138,7 +139,7 @@ for surv in 1 2; do
 done
 
 # Check the leaf mutants at SURV=1 alone, the size that is built, because each leaf array build takes about 40 s
-for mutant in leaf_g_saturation leaf_g_difference; do
+for mutant in leaf_g_saturation leaf_g_difference leaf_g_always_saturated; do
   if [ -f "$build/rtl_$mutant/pacd_leaf.sv" ] &&
      build_bench "$mutant" 1 tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv \
        "$build/rtl_$mutant/pacd_leaf.sv" "$build/rtl_$mutant/pacd_leaf_array.sv" tests/unit/leaf/tb_pacd_leaf_array.sv; then

@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_b"
+cd "$root" || exit 1
+build="${UNIT_BUILD:-$root/build}/unit_b"
 jobs=4
 failures=0
 
@@ -120,6 +121,46 @@ done
 # Each bench must catch a broken input
 run_bench tb_pacd_tree 2 fail "+seed=1 +break=leaf"
 run_bench tb_pacd_control 2 fail "+seed=1 +break=mask"
+
+# Build and run a bench on a mutated copy of the RTL, which must fail
+run_mutant() {
+  local mutant=$1
+  local bench=$2
+  local surv=$3
+  local seed=$4
+  local log="$build/mutant_${mutant}_${surv}_seed$seed.log"
+  local name="$bench SURV=$surv +seed=$seed on the RTL mutant $mutant"
+  echo "run $name"
+  if [ ! -x "$build/${mutant}_$surv/V$bench" ]; then
+    report "$name (not built)" 1
+    return
+  fi
+  timeout 600 "$build/${mutant}_$surv/V$bench" "+seed=$seed" > "$log" 2>&1
+  if [ $? -ne 0 ] && grep -q "bench: FAIL" "$log"; then
+    grep -m 1 ERROR "$log" | sed 's/^/    /'
+    report "$name fails as it must" 0
+  else
+    report "$name did not fail" 1
+  fi
+}
+
+# Check the tree mutant at SURV=1 alone, the size that is built, because each tree bench build takes about 40 s
+mutant=tree_g_floor_32
+rm -rf "$build/rtl_$mutant"
+if python3 "$root/tests/cases/mutants/write_mutant.py" "$mutant" "$build/rtl_$mutant" > "$build/write_$mutant.log" 2>&1; then
+  echo "build tb_pacd_tree SURV=1 on the RTL mutant $mutant"
+  verilator --binary --timing -j $jobs -Wall -Wno-fatal -GSURV=1 --top-module tb_pacd_tree \
+    -Mdir "$build/${mutant}_1" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    "$root/rtl/pacd_pkg.sv" "$build/rtl_$mutant/pacd_tree.sv" "$root/rtl/pacd_banks.sv" "$root/rtl/pacd_clock_gate.sv" \
+    "$root/rtl/pacd_sram_64x256.sv" "$root/tb/models/ICGx2_ASAP7_75t_R.sv" "$root/tb/models/fakeram7_64x256.sv" \
+    "$root/tests/unit/tree/tb_pacd_tree.sv" > "$build/${mutant}_1.build.log" 2>&1
+  report "build tb_pacd_tree SURV=1 on the RTL mutant $mutant" $?
+  run_mutant "$mutant" tb_pacd_tree 1 1
+  run_mutant "$mutant" tb_pacd_tree 1 7
+else
+  cat "$build/write_$mutant.log"
+  report "writing the RTL mutant $mutant" 1
+fi
 
 if [ $failures -eq 0 ]; then
   echo "tree, bank and sequencer units: PASS"

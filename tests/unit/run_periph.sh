@@ -141,17 +141,19 @@ for surv in 1 2; do
   fi
 done
 
-report "traceback bench on the RTL mutant frozen_bit_packed"
-if write_mutant frozen_bit_packed; then
-  for surv in 1 2; do
-    if compile frozen_bit_packed$surv tb_traceback -GSURV=$surv $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv \
-        $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv "$build/rtl_frozen_bit_packed/pacd_traceback.sv" \
-        $models/fakeram_256x64.sv "$bench/tb_traceback.sv"; then
-      run_mutant frozen_bit_packed$surv 1
-      run_mutant frozen_bit_packed$surv 2
-    fi
-  done
-fi
+for mutant in frozen_bit_packed decision_sram1_always_free; do
+  report "traceback bench on the RTL mutant $mutant"
+  if write_mutant $mutant; then
+    for surv in 1 2; do
+      if compile $mutant$surv tb_traceback -GSURV=$surv $rtl/pacd_clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv \
+          $rtl/pacd_sram_256x64.sv $rtl/pacd_decisions.sv "$build/rtl_$mutant/pacd_traceback.sv" \
+          $models/fakeram_256x64.sv "$bench/tb_traceback.sv"; then
+        run_mutant $mutant$surv 1
+        run_mutant $mutant$surv 2
+      fi
+    done
+  fi
+done
 
 report "AHB and crossing bench"
 if compile ahb_cdc tb_ahb_cdc $rtl/pacd_sync.sv $rtl/pacd_ahb.sv $rtl/pacd_cdc.sv "$bench/tb_ahb_cdc.sv"; then
