@@ -5,7 +5,7 @@ Before the RTL was written the plan was reviewed by reviewers who had no part
 in it and worked from the statement of work and the plan alone. A second
 reading of the plan added cases S1 to S4. Each row gives the failing case,
 its severity, the fix adopted in :doc:`specification` and :doc:`interface`,
-and the test or run that covers it. Bench runs are named by their
+and the test or run that checks it. Bench runs are named by their
 ``+test=`` argument (see ``design.json``).
 
 .. list-table::
@@ -16,7 +16,7 @@ and the test or run that covers it. Bench runs are named by their
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - At a stage-16 call four paths read the stage-32 slots their pointers
        name. Two of them can point into one single-port bank, so one bank
@@ -138,7 +138,7 @@ from the reading of the change that fed them from ``core_clk`` (commit
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - G1
      - The SRAM clock pins now sit behind a gate, so the tree builder can
        balance them as a gated branch and skew them against the flops.

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of Giau-PACD is the design of commit 1a247b9, and later commits
-add only records, documents and unit tests. It is the flat ``giau_pacd``
-macro as the top-level owner receives it: the RTL, the constraints of both
-modes, the flow that builds the layout and its views from them, and the
-records of its sign-off. Sign-off run 8 made it from a clean checkout with
+Release 1.0 of Giau-PACD is the design of commit 1a247b9. Later commits
+add only records, documents, unit tests and the ``fab_clk`` part of the
+clock report, and change no input of the flow or of sign-off. It is the
+flat ``giau_pacd`` macro as the top-level owner receives it: the RTL, the
+constraints of both modes, the flow that builds the layout and its views
+from them, and the records of its sign-off. Sign-off run 8 made it from a clean checkout with
 an empty build folder and gave SIGNOFF PASS, and its figures are recorded in
 ``runs/signoff.csv`` (``runs/r08_release.rst``).
 
@@ -65,10 +66,12 @@ No item is open in ``signoff/pending``. These weaknesses remain:
   every path at an SRAM pin, the SRAM clock arrivals, the power and the IR
   drop are estimates. The SRAMs have no layout, so DRC, LVS and the GDS take
   them as black boxes.
-* Each sign-off run checks DRC on 84 of the die's 416 windows. Two more
-  draws were clean on the same layout.
-* The equivalence proofs hold ``scan_en`` low. Shift is covered by the scan
-  shift simulation and by sign-off's shift mode.
+* Each sign-off run checks DRC on 84 of the die's 416 windows. Six more
+  draws (seeds 2 to 7) were clean on the same layout. Windows repeat between
+  draws, and the number of distinct windows checked is not known.
+* The equivalence proofs hold ``scan_en`` low, so no proof covers the shift
+  path. It is checked only by the scan shift simulation, which shifts one
+  pattern through every chain, and by the timing of sign-off's shift mode.
 * ``scan_en`` is constrained against ``core_clk`` alone, and at the
   ``fab_clk`` flops it is bounded only by the 909 ps crossing bound.
 * Sign-off's mutation run leaves five mutants alive: two leaf lane faults, a
@@ -76,7 +79,11 @@ No item is open in ``signoff/pending``. These weaknesses remain:
   of the trellis result scan. The unit benches catch each of them on a
   mutated copy of the RTL (``tests/unit``). By a reading of the RTL, not a
   proof, the packing fault and the scan reset cannot show at the ports, so
-  the chip-level bench cannot catch them.
+  the chip-level bench cannot catch them. A second draw (run mut8s2,
+  ``--seed 2``) passed at 90% and 95% and left four more alive at the
+  chip-level bench. The unit benches catch three of them, and the fourth,
+  ``leaf_end`` in any phase, is equivalent, which a one-off equivalence run
+  showed (``runs/r09_after_release.rst``).
 * The design is built with one survivor per state. The planned value of two
   doubles the size and is kept working in the RTL and the testbench only.
 * The RTL changed twice after freeze, for the SRAM and leaf state clock

@@ -109,3 +109,14 @@ and the reasoning.
      - 0
      - 0
      - 10,517
+   * - :doc:`r09_after_release`
+     - 1a247b9
+     - 1
+     - reports, DRC and mutant draws
+     - 61,738
+     - +28.9
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,517
