@@ -114,6 +114,9 @@ write_mutant scan_not_reset
 write_mutant leaf_g_saturation
 write_mutant leaf_g_difference
 write_mutant leaf_g_always_saturated
+write_mutant trellis_difference_bit8
+write_mutant leaf_f4_root_tie
+write_mutant leaf_load_sign_lane1
 
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
@@ -130,6 +133,14 @@ for surv in 1 2; do
        tests/unit/trellis/tb_pacd_trellis.sv; then
     run_mutant trellis "$surv" scan_not_reset
   fi
+
+  # The difference mutant sits in the compare of one survivor, which only SURV=1 builds
+  if [ "$surv" = 1 ] && [ -f "$build/rtl_trellis_difference_bit8/pacd_trellis.sv" ] &&
+     build_bench trellis_difference_bit8 1 tb_pacd_trellis rtl/pacd_pkg.sv "$build/rtl_trellis_difference_bit8/pacd_trellis.sv" \
+       tests/unit/trellis/tb_pacd_trellis.sv; then
+    run_mutant trellis 1 trellis_difference_bit8
+  fi
+
   if build_bench leaf "$surv" tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/pacd_leaf.sv rtl/pacd_leaf_array.sv \
        tests/unit/leaf/tb_pacd_leaf_array.sv; then
     run_pass leaf "$surv"
@@ -139,7 +150,7 @@ for surv in 1 2; do
 done
 
 # Check the leaf mutants at SURV=1 alone, the size that is built, because each leaf array build takes about 40 s
-for mutant in leaf_g_saturation leaf_g_difference leaf_g_always_saturated; do
+for mutant in leaf_g_saturation leaf_g_difference leaf_g_always_saturated leaf_f4_root_tie leaf_load_sign_lane1; do
   if [ -f "$build/rtl_$mutant/pacd_leaf.sv" ] &&
      build_bench "$mutant" 1 tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv \
        "$build/rtl_$mutant/pacd_leaf.sv" "$build/rtl_$mutant/pacd_leaf_array.sv" tests/unit/leaf/tb_pacd_leaf_array.sv; then

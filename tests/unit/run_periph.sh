@@ -141,7 +141,7 @@ for surv in 1 2; do
   fi
 done
 
-for mutant in frozen_bit_packed decision_sram1_always_free; do
+for mutant in frozen_bit_packed decision_sram1_always_free walk_active_inverted; do
   report "traceback bench on the RTL mutant $mutant"
   if write_mutant $mutant; then
     for surv in 1 2; do
@@ -179,6 +179,21 @@ for surv in 1 2; do
     run_broken top_ports$surv
   fi
 done
+
+# Check the top-level mutant at SURV=1, the released size, because each top build takes about 30 s
+report "top-level ports and resets bench on the RTL mutant decoder_gated_in_reset"
+mutant=decoder_gated_in_reset
+if write_mutant $mutant; then
+  sed "s#^rtl/giau_pacd.sv\$#$build/rtl_$mutant/giau_pacd.sv#" $rtl/files.f > "$build/rtl_$mutant/files.f"
+  if ! grep -q "rtl_$mutant/giau_pacd.sv" "$build/rtl_$mutant/files.f"; then
+    report "file list of the RTL mutant $mutant FAILED, rtl/giau_pacd.sv is not in $rtl/files.f"
+    failures=$((failures + 1))
+  elif compile ${mutant}1 tb_top_ports -GSURV=1 -f "$build/rtl_$mutant/files.f" $models/fakeram7_64x28.sv \
+      $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
+    run_mutant ${mutant}1 1
+    run_mutant ${mutant}1 2
+  fi
+fi
 
 if [ "$failures" -eq 0 ]; then
   report "all passed"

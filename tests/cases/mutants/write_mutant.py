@@ -101,6 +101,76 @@ LEAF_END_ANY_PHASE = {
     ],
 }
 
+# State 13 of the one-survivor trellis clears bit 8 of the partial difference of its candidates
+TRELLIS_DIFFERENCE_BIT8 = {
+    "pacd_trellis.sv": [
+        ("      assign difference = parent_metric[1] + 10'(penalty[1]) - parent_metric[0] - 10'(penalty[0]);\n",
+         "      assign difference = ((parent_metric[1] + 10'(penalty[1]) - parent_metric[0]) &\n"
+         "                           ~((n == 13) ? 10'h100 : 10'h000)) - 10'(penalty[0]);\n"),
+    ],
+}
+
+# The decoder clock stays gated in reset while the sequencer is idle
+DECODER_GATED_IN_RESET = {
+    "giau_pacd.sv": [
+        ("  assign decoder_enable = decoder_busy || core_rst;\n", "  assign decoder_enable = decoder_busy || 1'b0;\n"),
+    ],
+}
+
+# The f of four in path 14 skips the compare of value 1 with value 2
+LEAF_F4_ROOT_TIE = {
+    "pacd_leaf.sv": [
+        ("  parameter int  SURV = 2,\n", "  parameter int  SURV = 2,\n  parameter int  PATH = 0,\n"),
+        ("lane_f4(input logic [5:0] value [4]);\n", "lane_f4(input logic [5:0] value [4], input logic mutant);\n"),
+        ("          least[m] = least[m] & (value[m][4:0] <= value[n][4:0]);\n",
+         "          least[m] = least[m] & ((mutant && m == 1 && n == 2) || (value[m][4:0] <= value[n][4:0]));\n"),
+        ("  assign root = lane_f4(stage4_out);\n", "  assign root = lane_f4(stage4_out, PATH == 14);\n"),
+    ],
+    "pacd_leaf_array.sv": [
+        ("      .SURV(SURV)\n    ) u_leaf (", "      .SURV(SURV),\n      .PATH(p)\n    ) u_leaf ("),
+    ],
+}
+
+# Lane 1 of path 11 loads a negative LLR without negating its magnitude
+LEAF_LOAD_SIGN_LANE1 = {
+    "pacd_leaf.sv": [
+        ("  parameter int  SURV = 2,\n", "  parameter int  SURV = 2,\n  parameter int  PATH = 0,\n"),
+        ("sign_magnitude(input logic [5:0] value);\n", "sign_magnitude(input logic [5:0] value, input logic mutant);\n"),
+        ("    size = value[5] ? 5'd0 - value[4:0] : value[4:0];\n",
+         "    size = (value[5] && !mutant) ? 5'd0 - value[4:0] : value[4:0];\n"),
+        ("sign_magnitude(load_data[6*n +: 6]);\n", "sign_magnitude(load_data[6*n +: 6], PATH == 11 && n == 1);\n"),
+    ],
+    "pacd_leaf_array.sv": [
+        ("      .SURV(SURV)\n    ) u_leaf (", "      .SURV(SURV),\n      .PATH(p)\n    ) u_leaf ("),
+    ],
+}
+
+# Position 11 of the leaf sequence gives bit index 5, a change that the leaf units ignore during G8
+CONTROL_BIT_INDEX_11 = {
+    "pacd_control.sv": [
+        ("      5'd11, 5'd12: return 4'd8;\n", "      5'd12: return 4'd8;\n"),
+    ],
+}
+
+# Every reader of the walk flag, its own hold path included, sees it inverted
+WALK_ACTIVE_INVERTED = {
+    "pacd_traceback.sv": [
+        ("  logic          walk_active;\n",
+         "  logic          walk_active;\n  logic          walk_active_q;\n\n  assign walk_active = !walk_active_q;\n"),
+        ("      walk_active <= 1'b0;\n      dec_re <= 1'b0;\n", "      walk_active_q <= 1'b0;\n      dec_re <= 1'b0;\n"),
+        ("        walk_active <= 1'b1;\n", "        walk_active_q <= 1'b1;\n"),
+        ("        walk_active <= 1'b0;\n      end\n",
+         "        walk_active_q <= 1'b0;\n      end\n      else begin\n        walk_active_q <= walk_active;\n      end\n"),
+    ],
+}
+
+# Slot 1 of the ingress skid buffer never takes the last flag of a beat, an equivalent mutant that no bench runs
+SKID_LAST_SLOT1_STUCK = {
+    "pacd_ingress.sv": [
+        ("      skid_last[push_slot] <= s_axis_tlast;\n", "      if (!push_slot) skid_last[0] <= s_axis_tlast;\n"),
+    ],
+}
+
 MUTANTS = {
     "leaf_g_saturation": LEAF_G_SATURATION,
     "leaf_g_difference": LEAF_G_DIFFERENCE,
@@ -111,6 +181,13 @@ MUTANTS = {
     "decision_sram1_always_free": DECISION_SRAM1_ALWAYS_FREE,
     "tree_g_floor_32": TREE_G_FLOOR_32,
     "leaf_end_any_phase": LEAF_END_ANY_PHASE,
+    "trellis_difference_bit8": TRELLIS_DIFFERENCE_BIT8,
+    "decoder_gated_in_reset": DECODER_GATED_IN_RESET,
+    "leaf_f4_root_tie": LEAF_F4_ROOT_TIE,
+    "leaf_load_sign_lane1": LEAF_LOAD_SIGN_LANE1,
+    "control_bit_index_11": CONTROL_BIT_INDEX_11,
+    "walk_active_inverted": WALK_ACTIVE_INVERTED,
+    "skid_last_slot1_stuck": SKID_LAST_SLOT1_STUCK,
 }
 
 

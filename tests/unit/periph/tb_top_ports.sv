@@ -159,6 +159,44 @@ module tb_top_ports;
     end
   endtask
 
+  // Set decoder registers away from their reset values
+  task automatic scramble_decoder();
+    dut.u_tree.active_q = 1'b1;
+    dut.u_tree.first_q = 1'b0;
+    dut.u_tree.valid1_q = 1'b1;
+    dut.u_tree.valid2_q = 1'b1;
+    dut.u_tree.write_en_q = '1;
+    dut.u_tree.leaf_load_q = '1;
+    dut.u_tree.call_done_q = 1'b1;
+    dut.u_trellis.valid = '1;
+    dut.u_trellis.scanning = 1'b1;
+    dut.u_trellis.search_done = 1'b1;
+    dut.u_trellis.best_valid = 1'b1;
+    dut.u_trellis.best_path = '1;
+    dut.u_leaf_array.g_path[0].u_leaf.pen0_q = '1;
+    dut.u_banks.g_set[0].g_path[1].value_q = 5'd0;
+  endtask
+
+  // Check that the core reset brought them back
+  task automatic check_decoder_reset();
+    string wrong;
+    wrong = "";
+    if (dut.u_tree.active_q !== 1'b0) wrong = {wrong, " tree active"};
+    if (dut.u_tree.first_q !== 1'b1) wrong = {wrong, " tree first"};
+    if (dut.u_tree.valid1_q !== 1'b0 || dut.u_tree.valid2_q !== 1'b0) wrong = {wrong, " tree valid"};
+    if (dut.u_tree.write_en_q !== '0) wrong = {wrong, " tree write_en"};
+    if (dut.u_tree.leaf_load_q !== '0) wrong = {wrong, " tree leaf_load"};
+    if (dut.u_tree.call_done_q !== 1'b0) wrong = {wrong, " tree call_done"};
+    if (dut.u_trellis.valid !== '0) wrong = {wrong, " trellis valid"};
+    if (dut.u_trellis.scanning !== 1'b0 || dut.u_trellis.search_done !== 1'b0) wrong = {wrong, " trellis search"};
+    if (dut.u_trellis.best_valid !== 1'b0 || dut.u_trellis.best_path !== '0) wrong = {wrong, " trellis best"};
+    if (dut.u_leaf_array.g_path[0].u_leaf.pen0_q !== '0) wrong = {wrong, " leaf pen0"};
+    if (dut.u_banks.g_set[0].g_path[1].value_q !== 5'd1) wrong = {wrong, " pointer"};
+    if (wrong != "") begin
+      fail($sformatf("decoder registers not reset by the core reset:%s", wrong));
+    end
+  endtask
+
   initial begin
     if ($test$plusargs("break")) begin
       break_check = 1'b1;
@@ -245,6 +283,12 @@ module tb_top_ports;
     for (int b = 0; b < 20; b++) begin
       send_beat($urandom(), 1'b0);
     end
+
+    // Set the idle decoder's registers as a scan load might
+    // The chains are not stitched in the RTL, so the bench deposits the values. The sequencer stays idle,
+    // so only the reset can give the decoder the clock edges that clear them.
+    scramble_decoder();
+    decoder_edges = 0;
     @(negedge core_clk);
     s_axis_tvalid = 1'b1;
     core_rst_n = 1'b0;
@@ -264,6 +308,10 @@ module tb_top_ports;
     end
     core_rst_n = 1'b1;
     repeat (8) @(negedge fab_clk);
+    check_decoder_reset();
+    if (decoder_edges == 0) begin
+      fail("decoder clock gated through the core reset");
+    end
     write_register(CTRL, 32'h9);
     wait_idle();
     expect_register(FRAME_ERRORS, 32'd0);
