@@ -79,11 +79,16 @@ No item is open in ``signoff/pending``. These weaknesses remain:
   of the trellis result scan. The unit benches catch each of them on a
   mutated copy of the RTL (``tests/unit``). By a reading of the RTL, not a
   proof, the packing fault and the scan reset cannot show at the ports, so
-  the chip-level bench cannot catch them. A second draw (run mut8s2,
-  ``--seed 2``) passed at 90% and 95% and left four more alive at the
-  chip-level bench. The unit benches catch three of them, and the fourth,
-  ``leaf_end`` in any phase, is equivalent, which a one-off equivalence run
-  showed (``runs/r09_after_release.rst``).
+  the chip-level bench cannot catch them.
+* Sign-off draws 30 mutants of all kinds and 20 control mutants a run, and
+  the chip-level bench's score depends on the draw. Two more draws on the
+  release build passed at 90% (``--seed 2``) and failed at 80% against the
+  85% bar (``--seed 3``), with 95% of control mutants in both. Over the
+  three draws the bench caught 79 of 90 (88%) and 55 of 60 control mutants
+  (92%). The unit benches catch nine of the eleven new survivors. The other
+  two are equivalent: ``leaf_end`` in any phase, and the last flag of the
+  ingress skid buffer's second slot, which is never written and so is dead
+  logic (``runs/r09_after_release.rst``).
 * The design is built with one survivor per state. The planned value of two
   doubles the size and is kept working in the RTL and the testbench only.
 * The RTL changed twice after freeze, for the SRAM and leaf state clock

@@ -144,3 +144,65 @@ mutated control unit equal to the original at both sizes, and a control
 copy with a different phase in place of the leaf phase was shown unequal
 by the same run. The mutant is written by ``write_mutant.py`` for the
 record and left out of the unit scripts.
+
+A third draw, ``--seed 3 -j 6`` (run mut8s3), failed the bar for all
+mutants:
+
+.. code-block:: none
+
+   FAIL  mutants      1 of 2 items passed, 591 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   survivor 0 (all): rtl/pacd_trellis.sv:119: bit 8 of 'parent_metric[1] + 10'(penalty[1]) - parent_metric[0]' stuck at 0 [...] u_trellis.g_state[13].g_one.difference
+   survivor 8 (all): rtl/giau_pacd.sv:302: core_rst stuck at 0 in 'decoder_busy || core_rst', in the logic of decoder_enable
+   survivor 18 (all): rtl/pacd_leaf.sv:97: 'value[m][4:0] <= value[n][4:0]' stuck at 1 [...] u_leaf_array.g_path[14].u_leaf.root
+   survivor 22 (all): rtl/pacd_control.sv:126: u_control.next_position[3] stuck at 0 in '5'd11, 5'd12: return 4'd8;' [...]
+   survivor 23 (all): rtl/pacd_leaf.sv:35: [...] 'value[5] ? 5'd0 - value[4:0] : value[4:0]', in the logic of u_leaf_array.g_path[11].u_leaf.loaded
+   survivor 28 (all): rtl/pacd_traceback.sv:80: u_traceback.walk_active inverted
+   survivor 111 (control): rtl/pacd_ingress.sv:123: bit 1 of 'skid_last[push_slot] <= s_axis_tlast' stuck at 0 [...]
+
+The control mutants passed at 95% (19 of 20). Over the three draws the
+chip-level bench caught 79 of 90 drawn mutants (88%) and 55 of 60 control
+mutants (92%), but the score of a single draw ranges from 80% to 93%, so
+the release run's pass of this check rests in part on its draw. The
+survivors are mostly faults in one lane of one path, which the workload
+vectors reach rarely, and interlocks that the fixed schedule never needs.
+
+Six survivors are now caught by unit benches, each on a mutated copy of
+the RTL confined to the instance that the tool mutated:
+
+============================  =====================  ===================================
+Mutant                        Bench, sizes, seeds    First mismatch
+============================  =====================  ===================================
+trellis_difference_bit8       trellis, 1, 1          path 13 choice 0, expected 1
+decoder_gated_in_reset        top ports, 1, 1 and 2  decoder registers not reset by the
+                                                     core reset
+leaf_f4_root_tie              leaf array, 1, 1       path 14 bit 4 penalties 0/31,
+                                                     expected 0/10
+control_bit_index_11          control, 1, 1 and 7    bit index 5, expected 8
+leaf_load_sign_lane1          leaf array, 1, 1       path 6 bit 2 penalties 0/5,
+                                                     expected 0/1
+walk_active_inverted          traceback, 1 and 2,    not ready after reset
+                              1 and 2
+skid_last_slot1_stuck         none                   equivalent, not run
+============================  =====================  ===================================
+
+Only ``decoder_gated_in_reset`` needed a stronger bench. The top-level
+ports bench now deposits non-reset values in idle decoder registers before
+the core reset alone, as a scan load could leave them, and requires the
+reset to clear them and the decoder clock to run during it. The bit index
+of position 11 cannot show at the ports, because the leaf units read the
+bit index only on the steps that don't use it.
+
+The skid buffer's second slot is never written: the ingress drops
+``s_axis_tready`` before a beat could need it, so the skid count never
+reaches two and the mutated write select has no effect. The equivalence
+tool gave no answer on this mutant (exit 2) and is not counted. A one-off
+model-checking run (SymbiYosys with PDR, not a committed script) proved from
+reset that slot 1 is never written and that the mutated head flag equals
+the original whenever it is read, and the same setup failed at step 2 on a
+real fault in slot 0. The second slot is therefore dead logic. It stays in
+the RTL, which changes after release only for a defect.
+
+Not run: further mutant draws. Each new draw is likely to leave a few
+survivors in single lanes, so the chip-level score should be read as about
+88% with a spread of several points.
