@@ -74,9 +74,9 @@ No item is open in ``signoff/pending``. These weaknesses remain:
   pattern through every chain, and by the timing of sign-off's shift mode.
 * ``scan_en`` is constrained against ``core_clk`` alone, and at the
   ``fab_clk`` flops it is bounded only by the 909 ps crossing bound.
-* Sign-off's mutation run leaves five mutants alive: two leaf lane faults, a
-  fault in the egress packing, bit 19 of the codeword counter and the reset
-  of the trellis result scan. The unit benches catch each of them on a
+* The release run's mutant draw leaves five mutants alive: two leaf lane
+  faults, a fault in the egress packing, bit 19 of the codeword counter and
+  the reset of the trellis result scan. The unit benches catch each of them on a
   mutated copy of the RTL (``tests/unit``). By a reading of the RTL, not a
   proof, the packing fault and the scan reset cannot show at the ports, so
   the chip-level bench cannot catch them.
