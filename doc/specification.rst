@@ -261,9 +261,9 @@ Size
 The first full synthesis at ``SURV = 2`` gave 150,249 cells and a placed
 setup slack of -329 ps. About 113,000 of those cells are the leaf units and
 the trellis unit, because every leaf unit copies 222 state bits at each step.
-That is about twice the 82,000 placed cells of the statement of work and
-more than a whole sign-off run fits on the build machine, so the design is
-built with ``SURV = 1``, the lowest accepted value. It synthesizes to about
+That is about twice the 82,000 placed cells of the statement of work, so the
+design is built with ``SURV = 1``, the lowest accepted value, which comes
+nearest to the planned size. It synthesizes to about
 62,000 cells and 11,000 flops, which come to about 72,000 placed cells with
 the clock tree and the hold buffers. The planned size for ``SURV = 2`` with
 this micro-architecture is about 160,000 placed cells. The RTL and the

@@ -20,8 +20,9 @@ survivor copy, which came to about 3,100 cells a leaf against the plan's
 1,200. The worst path ran from the single leaf-op register of the sequencer
 through a fan-out tree of 35 loads a buffer into every leaf unit.
 
-The design was twice the 82,000 placed cells of the statement of work, and
-above the 110,000 synthesized cells that a whole sign-off run fits on this
-machine. The size parameter was therefore set to its lowest accepted value,
-``SURV = 1``, as the statement of work allows. The corrected planned size for
+The design was twice the 82,000 placed cells of the statement of work. The
+size parameter was therefore set to its lowest accepted value, ``SURV = 1``,
+as the statement of work allows, which comes nearest to the planned size. No
+sign-off run was made at ``SURV = 2``, so what such a run would need on the
+build machine was not measured. The corrected planned size for
 ``SURV = 2`` with this micro-architecture is about 160,000 placed cells.
