@@ -1,7 +1,26 @@
 # Giau-PACD build
 
 DESIGN_NAME ?= giau_pacd
-BUILD_DIR ?= build/$(DESIGN_NAME)
+
+# Speed grade, chosen by GRADE: 1g10 (core_clk 909 ps, the default) or 1g25 (core_clk 800 ps). Each
+# grade has its own build folder, sign-off name and reports, and the same RTL, outline and pins.
+# SLVT_CAP_PCT bounds the SLVT cells that timing repair may use, below the specification's 28%.
+GRADE ?= 1g10
+ifeq ($(GRADE),1g10)
+CORE_PERIOD_PS = 909
+SIGNOFF_NAME = giau_pacd
+SLVT_CAP_PCT = 20
+else ifeq ($(GRADE),1g25)
+CORE_PERIOD_PS = 800
+SIGNOFF_NAME = giau_pacd-1g25
+SLVT_CAP_PCT = 20
+else
+$(error GRADE is 1g10 or 1g25, not '$(GRADE)')
+endif
+GRADE_SETTINGS = GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
+BUILD_DIR ?= build/$(SIGNOFF_NAME)
+REPORTS_DIR ?= build/reports/$(GRADE)
+SIGNOFF_DIR = build/signoff/$(SIGNOFF_NAME)
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_LIST ?= rtl/files.f
@@ -10,7 +29,7 @@ SDC_SHIFT = constraints/giau_pacd_shift.sdc
 
 include tools/tools.mk
 
-export DESIGN_NAME BUILD_DIR THREADS PLATFORM_DIR RTL_LIST SDC_FUNC
+export DESIGN_NAME BUILD_DIR THREADS PLATFORM_DIR RTL_LIST SDC_FUNC GRADE CORE_PERIOD_PS SLVT_CAP_PCT
 export SYNTH_DIR = $(BUILD_DIR)
 
 SHELL = /bin/bash
@@ -26,7 +45,7 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 
 # Synthesis
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(SDC_FUNC) tools/synth.tcl tools/tools.mk --text "$(SYNTH_RUN)"
+	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(SDC_FUNC) tools/synth.tcl tools/tools.mk --text "$(SYNTH_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD_DIR)/1_synth.log
@@ -37,14 +56,14 @@ equiv: $(BUILD_DIR)/1_synth.v
 
 # Floorplan, pins, grid and scan swap
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log
 
 # Placement, scan stitching and design repair
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/place.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/3_place.log
@@ -55,8 +74,9 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/3_place.picture.log 2>&1
 
 # Stages after placement
-.PHONY: cts route finish gds views
+.PHONY: cts global-route route finish gds views
 cts: $(BUILD_DIR)/4_cts.odb
+global-route: $(BUILD_DIR)/5_global_route.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -66,21 +86,28 @@ views: $(foreach corner,ss ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib $(
 
 # Clock tree and timing repair
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/cts.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
 
-# Global and detailed routing
+# Global routing and repair on its wires alone, to judge a change before detailed routing
+$(BUILD_DIR)/5_global_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
+
+$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/5_global_route.stamp
+	$(LAYOUT_RUN) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/5_global_route.log
+
+# Global and detailed routing in one session, from the clock tree's database
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/route.tcl flow/global_route.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
 
 # Fillers, final database, DEF, netlist and SDC
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/finish.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
@@ -117,7 +144,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.stamp
 # Parasitics and a timing model at each corner, each corner in a session of its own, and the
 # abstract with the slow corner
 $(BUILD_DIR)/views/ss.stamp $(BUILD_DIR)/views/ff.stamp: $(BUILD_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(SDC_FUNC) tools/tools.mk --text "$(LAYOUT_RUN)"
+	@$(STAMP) $@ $< flow/views.tcl $(SDC_FUNC) tools/tools.mk --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib $(BUILD_DIR)/views/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/views/%.stamp
 	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/$*.log
@@ -129,20 +156,34 @@ $(BUILD_DIR)/views/$(DESIGN_NAME).lef: $(BUILD_DIR)/views/$(DESIGN_NAME)_ss.lib
 # Merged GDS, final netlist and the constraints of both modes beside them
 $(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/views/$(DESIGN_NAME).v: $(BUILD_DIR)/6_final.v
-$(BUILD_DIR)/views/$(DESIGN_NAME)_func.sdc: $(SDC_FUNC)
-$(BUILD_DIR)/views/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT)
-$(VIEW_COPIES):
+$(BUILD_DIR)/views/$(DESIGN_NAME).gds $(BUILD_DIR)/views/$(DESIGN_NAME).v:
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The constraints of each mode, with the grade's core_clk period set at their head
+$(BUILD_DIR)/views/$(DESIGN_NAME)_func.sdc: $(SDC_FUNC) FORCE
+$(BUILD_DIR)/views/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT) FORCE
+$(BUILD_DIR)/views/$(DESIGN_NAME)_func.sdc $(BUILD_DIR)/views/$(DESIGN_NAME)_shift.sdc:
+	@mkdir -p $(@D)
+	{ echo "# Speed grade $(GRADE): core_clk period $(CORE_PERIOD_PS) ps"; \
+	  echo "set ::CORE_PERIOD_PS $(CORE_PERIOD_PS)"; echo; cat $<; } > $@
 
 # Timing models, abstract and parasitics of the views against the routed design
 .PHONY: check-views
 check-views: views
 	bash scripts/check_views.sh --views $(BUILD_DIR)/views --def $(BUILD_DIR)/6_final.def
 
+# The 1g25 grade's LEF pins against the 1g10 grade's, which are release 1.0's: both abstracts are
+# built where they are missing or stale
+.PHONY: lef-pins
+lef-pins:
+	$(MAKE) --no-print-directory GRADE=1g10 BUILD_DIR=build/giau_pacd build/giau_pacd/views/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory GRADE=1g25 BUILD_DIR=build/giau_pacd-1g25 build/giau_pacd-1g25/views/$(DESIGN_NAME).lef
+	python3 scripts/compare_lef_pins.py build/giau_pacd/views/$(DESIGN_NAME).lef build/giau_pacd-1g25/views/$(DESIGN_NAME).lef
+
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) --early $(BUILD_DIR)/3_place.def
 
 # Floorplan and scan plan of the placed design
 check-floorplan:
@@ -161,39 +202,55 @@ ci:
 	bash scripts/ci.sh
 
 # Clock tree, threshold share and metric loop reports, on the routed design once there is one, with the
-# parasitics of the last sign-off run beside it
+# parasitics of the grade's last sign-off run beside it
 REPORT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_place.def)
-SIGNOFF_SPEF = $(if $(filter $(BUILD_DIR)/6_final.def,$(REPORT_DEF)),$(wildcard build/signoff/$(DESIGN_NAME)/parasitics/$(1).spef))
+SIGNOFF_SPEF = $(if $(filter $(BUILD_DIR)/6_final.def,$(REPORT_DEF)),$(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef))
 REPORT_SPEF_SS ?= $(call SIGNOFF_SPEF,SS)
 REPORT_SPEF_FF ?= $(call SIGNOFF_SPEF,FF)
-.PHONY: clock-report slvt-share metric-loop clock-gating ir-paths
+.PHONY: clock-report slvt-share metric-loop clock-gating ir-paths python-packages
 
 clock-report:
-	bash scripts/clock_report.sh $(REPORT_DEF) $(if $(REPORT_SPEF_SS),--spef-ss $(REPORT_SPEF_SS)) $(if $(REPORT_SPEF_FF),--spef-ff $(REPORT_SPEF_FF))
+	REPORT_DIR=$(REPORTS_DIR) bash scripts/clock_report.sh $(REPORT_DEF) \
+	    $(if $(REPORT_SPEF_SS),--spef-ss $(REPORT_SPEF_SS)) $(if $(REPORT_SPEF_FF),--spef-ff $(REPORT_SPEF_FF))
 
 slvt-share:
-	python3 scripts/slvt_share.py $(REPORT_DEF)
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/slvt_share.py $(REPORT_DEF) 2>&1 | tee $(REPORTS_DIR)/slvt_share.log
 
 clock-gating:
-	mkdir -p build/reports
-	python3 scripts/clock_gating.py $(BUILD_DIR)/6_final.v build/reports/clock_gating.rpt
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/clock_gating.py $(BUILD_DIR)/6_final.v $(REPORTS_DIR)/clock_gating.rpt
 
-# Static IR drop of the last sign-off run by metal and via level, along each rail's worst path
+# Static IR drop of the grade's last sign-off run by metal and via level, along each rail's worst path
 ir-paths:
-	mkdir -p build/reports
-	python3 scripts/ir_drop_paths.py build/signoff/$(DESIGN_NAME) --def $(BUILD_DIR)/6_final.def --threads 4 \
-	    2>&1 | tee build/reports/ir_paths.log
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/ir_drop_paths.py $(SIGNOFF_DIR) --def $(BUILD_DIR)/6_final.def --threads 4 \
+	    2>&1 | tee $(REPORTS_DIR)/ir_paths.log
 
 metric-loop:
-	mkdir -p build/reports
-	REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl \
-	    2>&1 | tee build/reports/metric_loop_SS.log
+	mkdir -p $(REPORTS_DIR)
+	METRIC_REPORT=$(REPORTS_DIR)/metric_loop_SS.rpt REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) \
+	    openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl 2>&1 | tee $(REPORTS_DIR)/metric_loop_SS.log
 
-# Whole sign-off of the layout, then the project's own reports of the targets it does not measure
+# The Python packages of requirements.txt, installed where one of them does not import
+python-packages:
+	@python3 -c 'import numpy, scipy, pytest' 2>/dev/null || \
+	    python3 -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	python3 -c 'import numpy, scipy, pytest'
+
+# Whole sign-off of the grade's layout, then the project's own reports of the targets it does not
+# measure. Every target script runs even where one before it fails, and the list of failures ends it.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
-signoff: $(BUILD_DIR)/6_final.gds views
-	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS)
-	$(MAKE) -k clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final \
-	    REPORT_SPEF_SS=build/signoff/$(DESIGN_NAME)/parasitics/SS.spef REPORT_SPEF_FF=build/signoff/$(DESIGN_NAME)/parasitics/FF.spef
-	$(MAKE) scan-shift SCAN_DEF=$(BUILD_DIR)/6_final.def
+TARGET_SCRIPTS = clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final scan-shift \
+    $(if $(filter 1g25,$(GRADE)),lef-pins)
+signoff: $(BUILD_DIR)/6_final.gds views python-packages
+	@failed=""; \
+	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \
+	for target in $(TARGET_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$target GRADE=$(GRADE) SCAN_DEF=$(BUILD_DIR)/6_final.def \
+	        REPORT_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef REPORT_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef \
+	        || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff target failed:$$failed"; exit 1; fi; \
+	echo "signoff target: sign-off and all $(words $(TARGET_SCRIPTS)) target scripts passed"

@@ -3,8 +3,18 @@
 # Times in ps, capacitances in fF
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps, set by the speed grade: 909 for the 1.1 GHz grade, 800 for the 1.25 GHz
+# grade. The flow and sign-off set CORE_PERIOD_PS; without it the constraints are not read.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} elseif {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} else {
+    error "CORE_PERIOD_PS is not set: the speed grade's core_clk period is unknown"
+}
+
 # Core clock
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -68,9 +78,9 @@ for {set chain 0} {$chain < 30} {incr chain} {
     lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max [expr {0.25 * 909}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.25 * 909}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fab_outside -max [expr {0.25 * 2500}] [get_ports {scan_in[30] scan_in[31]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[30] scan_in[31]}]
@@ -79,13 +89,13 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[30] scan_out[31]}]
 
 # The reset pins are asynchronous and reach only the first stage of a two-flop synchronizer.
 # Bound that wire to one core period instead of timing it to a clock, and drop its hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # The clocks are asynchronous. Only synchronizer inputs and held handshake payloads cross, so bound
 # each crossing to one core period, which lets a payload settle before its request is seen.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Hold between asynchronous clocks has no fixed edge to be checked against.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -3,6 +3,16 @@
 # Times in ps, capacitances in fF
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps, set by the speed grade: 909 for the 1.1 GHz grade, 800 for the 1.25 GHz
+# grade. The flow and sign-off set CORE_PERIOD_PS; without it the constraints are not read.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} elseif {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} else {
+    error "CORE_PERIOD_PS is not set: the speed grade's core_clk period is unknown"
+}
+
 # Core clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
@@ -61,15 +71,15 @@ set_output_delay {*}$fab_outside -max $shift_budget $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
 # The reset pins are asynchronous and reach only the first stage of a two-flop synchronizer.
-# Bound that wire to the functional core period of 909 ps, as in functional mode, instead of timing
+# Bound that wire to the functional core period, as in functional mode, instead of timing
 # it to a clock, and drop its hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # The clocks are asynchronous. Only synchronizer inputs and held handshake payloads cross, so bound
-# each crossing to the functional core period of 909 ps, as in functional mode.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# each crossing to the functional core period, as in functional mode.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Hold between asynchronous clocks has no fixed edge to be checked against.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -223,7 +223,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, with SLVT only where the other cells fall short
-repair_with_slvt 28 -hold_margin 5
+repair_with_slvt -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -98,6 +98,7 @@ proc report_stage {stage started {extra {}}} {
     }
     lassign [report_vt_share] total share
     lappend lines [format "cells %d, SLVT %.1f%%" $total $share]
+    lappend lines {*}[endpoint_classes $reports/$stage.ends.rpt]
     lappend lines {*}$extra
     lappend lines [format "runtime %d s" [expr {[clock seconds] - $started}]]
     foreach line $lines {
@@ -112,11 +113,16 @@ proc report_stage {stage started {extra {}}} {
 }
 
 # Repair setup and hold at both corners with SLVT barred. Where setup still misses, free the SLVT
-# cells that no other bar names, repair again and bar them once more; stop if SLVT then holds over
-# its share of the cells.
-proc repair_with_slvt {slvt_limit args} {
+# cells that no other bar names, repair again and bar them once more. The grade's SLVT_CAP_PCT, below
+# the specification's 28%, bounds the SLVT share: 0 keeps SLVT barred, and a repair that leaves more
+# ends the run.
+proc repair_with_slvt {args} {
+    set cap $::env(SLVT_CAP_PCT)
+    if {$cap < 0 || $cap >= 28} {
+        error "repair: SLVT_CAP_PCT is $cap, not from 0 to under 28"
+    }
     repair_timing -setup -hold {*}$args
-    if {[worst_slack -max -corner ss] < 0} {
+    if {$cap > 0 && [worst_slack -max -corner ss] < 0} {
         set freed {}
         foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
             set name [get_name $cell]
@@ -130,7 +136,73 @@ proc repair_with_slvt {slvt_limit args} {
         set_dont_use $freed
     }
     lassign [report_vt_share] total share
-    if {$share > $slvt_limit} {
-        error [format "repair: SLVT holds %.1f%% of the cells, over %.0f%%" $share $slvt_limit]
+    if {$share > $cap} {
+        error [format "repair: SLVT holds %.1f%% of the cells, over the cap of %s%%" $share $cap]
     }
+}
+
+# Sort the failing setup ends at SS into classes, by the worst path to each: crossings between the
+# clocks, port paths, SRAM paths, the metric loop (from a leaf state, metric or valid register into a
+# metric, valid, leaf state or stage pointer register) and the rest. Write a line for each end and a
+# table of count, worst and total slack by class; return the table as {class {count worst total}}.
+proc register_group {name} {
+    if {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.(l16|l8|l4|l2|pen0|pen1|bits|sum_a)_q\[\d+\]} $name]} {
+        return state
+    } elseif {[regexp {^u_trellis\.metric\[\d+\]} $name]} {
+        return metric
+    } elseif {[regexp {^u_trellis\.valid\[\d+\]} $name]} {
+        return valid
+    } elseif {[regexp {^u_banks\.g_set\[\d+\]\.g_path\[\d+\]\.value_q\[\d+\]} $name]} {
+        return pointer
+    }
+    return ""
+}
+
+proc endpoint_classes {file} {
+    set classes {loop_metric loop_valid loop_state loop_pointer sram port crossing other}
+    set table {}
+    foreach class $classes {
+        dict set table $class {0 0.0 0.0}
+    }
+    set ends [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set out [open $file w]
+    puts $out "# Failing setup ends at SS, worst first: class, slack ps, start, end"
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set start [get_property $end startpoint]
+        set stop [get_property $end endpoint]
+        set start_name [get_full_name $start]
+        set stop_name [get_full_name $stop]
+        set start_clock [get_property $end startpoint_clock]
+        set stop_clock [get_property $end endpoint_clock]
+        set start_cell [expr {[get_property $start is_port] ? "" : [get_cells -of_objects $start]}]
+        set stop_cell [expr {[get_property $stop is_port] ? "" : [get_cells -of_objects $stop]}]
+        if {$start_clock ne "" && $stop_clock ne "" && [get_name $start_clock] ne [get_name $stop_clock]} {
+            set class crossing
+        } elseif {$start_cell eq "" || $stop_cell eq ""} {
+            set class port
+        } elseif {[get_property $start_cell is_memory] || [get_property $start_cell is_macro] ||
+                  [get_property $stop_cell is_memory] || [get_property $stop_cell is_macro]} {
+            set class sram
+        } else {
+            set from [register_group [get_full_name $start_cell]]
+            set to [register_group [get_full_name $stop_cell]]
+            if {$from in {state metric valid} && $to ne ""} {
+                set class loop_$to
+            } else {
+                set class other
+            }
+        }
+        lassign [dict get $table $class] count worst total
+        dict set table $class [list [expr {$count + 1}] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+        puts $out [format "%-12s %8.1f  %s  %s" $class $slack $start_name $stop_name]
+    }
+    close $out
+    set lines {}
+    foreach class $classes {
+        lassign [dict get $table $class] count worst total
+        lappend lines [format "class %-12s %5d ends, worst %7.1f ps, total %9.1f ps" $class $count $worst $total]
+    }
+    return $lines
 }

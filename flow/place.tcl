@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/measures.tcl
 set build $::env(BUILD_DIR)
 read_db $build/2_floorplan.odb
 
@@ -71,4 +72,7 @@ report_wns -digits 1 > $reports/3_place.summary.rpt
 report_tns -digits 1 >> $reports/3_place.summary.rpt
 report_design_area >> $reports/3_place.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_place.summary.rpt
+set summary [open $reports/3_place.summary.rpt a]
+puts $summary [join [endpoint_classes $reports/3_place.ends.rpt] "\n"]
+close $summary
 puts [read [open $reports/3_place.summary.rpt]]

@@ -40,10 +40,11 @@ signoff_function() {
     verdict "$LOGS/signoff_function.out"
 }
 
+# Constraints and taps of a grade's placed design: signoff_early GRADE BUILD_FOLDER
 signoff_early() {
-    signoff run signoff/giau_pacd.toml --early build/giau_pacd/3_place.def --out build/signoff/ci_early \
-        | tee "$LOGS/signoff_early.out"
-    verdict "$LOGS/signoff_early.out"
+    signoff run signoff/giau_pacd.toml -D grade="$1" --early "$2/3_place.def" --out "build/signoff/ci_early_$1" \
+        | tee "$LOGS/signoff_early_$1.out"
+    verdict "$LOGS/signoff_early_$1.out"
 }
 
 # Functional checks
@@ -55,11 +56,11 @@ step bench_other_size bash tests/run_bench.sh --other-size
 step four_state bash tests/four_state.sh
 step signoff_function signoff_function
 
-# Flow at full size through detailed routing
+# Flow at full size through detailed routing, 1g10 grade (the default)
 step flow make finish THREADS="$THREADS"
 step routed_cases bash tests/check_routed_cases.sh
 step routed python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt build/giau_pacd/5_route.log signoff/pending
-step signoff_early signoff_early
+step signoff_early signoff_early 1g10 build/giau_pacd
 step floorplan make check-floorplan
 step floorplan_faults bash tests/check_floorplan_faults.sh
 step scan_shift make scan-shift SCAN_DEF=build/giau_pacd/6_final.def
@@ -67,6 +68,15 @@ step scan_shift_faults bash tests/scan_shift_faults.sh
 step equivalence make equiv THREADS="$THREADS"
 step equivalence_final make equiv-final THREADS="$THREADS"
 step views make check-views
+
+# The 1g25 grade: flow, routed figures, constraints, equivalence, views, and its pins against the 1g10 grade's
+step flow_1g25 make finish GRADE=1g25 THREADS="$THREADS"
+step routed_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25/reports/6_final.summary.rpt build/giau_pacd-1g25/5_route.log signoff/pending
+step signoff_early_1g25 signoff_early 1g25 build/giau_pacd-1g25
+step equivalence_final_1g25 make equiv-final GRADE=1g25 THREADS="$THREADS"
+step views_1g25 make check-views GRADE=1g25
+step lef_pins make lef-pins
+step lef_pins_faults bash tests/lef_pins_faults.sh build/giau_pacd/views/giau_pacd.lef
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 REPORT_DIR=${REPORT_DIR:-build/reports}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 SDC_FUNC=${SDC_FUNC:-constraints/giau_pacd_func.sdc}
-export PLATFORM_DIR SDC_FUNC
+# The constraints take the grade's core_clk period; make sets it, and the 1g10 grade's 909 ps stands otherwise
+CORE_PERIOD_PS=${CORE_PERIOD_PS:-909}
+export PLATFORM_DIR SDC_FUNC CORE_PERIOD_PS
 DEF=
 SPEF_SS=
 SPEF_FF=

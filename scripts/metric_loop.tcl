@@ -28,21 +28,11 @@ if {$penalty_width != 10} {
     error "found $penalty_width penalty bits in leaf_state_t, not 10"
 }
 
-# Set a trial period of core_clk in a copy of the constraints beside the report
+# Set a trial period of core_clk in place of the grade's, through the constraints' CORE_PERIOD_PS
 set period_note ""
 if {[info exists ::env(METRIC_PERIOD_PS)]} {
-    set source [open $sdc_file]
-    set sdc_text [read $source]
-    close $source
-    set count [regsub {(create_clock -name core_clk -period )[0-9.]+} $sdc_text "\\1$::env(METRIC_PERIOD_PS)" sdc_text]
-    if {$count != 1} {
-        error "found $count core_clk periods in $sdc_file, not one"
-    }
-    set sdc_file [file rootname $report_file].sdc
-    set copy [open $sdc_file w]
-    puts -nonewline $copy $sdc_text
-    close $copy
-    set period_note ", period set to $::env(METRIC_PERIOD_PS) ps in $sdc_file"
+    set ::env(CORE_PERIOD_PS) $::env(METRIC_PERIOD_PS)
+    set period_note ", trial period in place of the grade's"
 }
 
 # Time the clocks as built, or ideal where there is no tree

@@ -1,25 +1,20 @@
 # Giau-PACD sign-off configuration
 
-include = "signoff/giau_pacd.limits.toml"
+# The speed grade, 1g10 by default, sets the sign-off name and the modes' core_clk period:
+# signoff run signoff/giau_pacd.toml -D grade=1g25 -D layout=build/giau_pacd-1g25
+include = ["signoff/giau_pacd.limits.toml", "signoff/grades/$grade.toml"]
 design = "design.json"
 patience = 2
 
 # The build folder; a run on a saved copy of a layout passes -D layout=FOLDER
 [vars]
+grade = "1g10"
 layout = "build/giau_pacd"
 
 [files]
 synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/giau_pacd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/giau_pacd_shift.sdc"]
 
 # SRAMs, with the project's own simulation models
 [[macro]]

@@ -11,7 +11,9 @@ ROUTED=${ROUTED:-build/giau_pacd/6_final.def}
 SPEF_DIR=${SPEF_DIR:-build/signoff/giau_pacd/parasitics}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 SDC_FUNC=${SDC_FUNC:-constraints/giau_pacd_func.sdc}
-export PLATFORM_DIR SDC_FUNC
+# The constraints take the grade's core_clk period; make sets it, and the 1g10 grade's 909 ps stands otherwise
+CORE_PERIOD_PS=${CORE_PERIOD_PS:-909}
+export PLATFORM_DIR SDC_FUNC CORE_PERIOD_PS
 cases=tests/cases/reports
 passed=0
 failed=0

@@ -1,0 +1,12 @@
+# Speed grade 1g25: core_clk at 800 ps (1.25 GHz), the same macro as the 1g10 grade
+name = "giau_pacd-1g25"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/giau_pacd_func.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/giau_pacd_shift.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
