@@ -142,11 +142,14 @@ proc repair_with_slvt {args} {
 }
 
 # Sort the failing setup ends at SS into classes, by the worst path to each: crossings between the
-# clocks, port paths, SRAM paths, the metric loop (from a leaf state, metric or valid register into a
-# metric, valid, leaf state or stage pointer register) and the rest. Write a line for each end and a
-# table of count, worst and total slack by class; return the table as {class {count worst total}}.
+# clocks, port paths, SRAM paths, the metric loop (from a penalty, metric or valid register into a
+# metric, valid, leaf state or stage pointer register, by the captured register), the leaf units' own
+# datapath (from other leaf state into leaf state), the control unit's fan-out, and the rest. Write a
+# line for each end and a table of count, worst and total slack by class; return the table's lines.
 proc register_group {name} {
-    if {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.(l16|l8|l4|l2|pen0|pen1|bits|sum_a)_q\[\d+\]} $name]} {
+    if {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.(pen0|pen1)_q\[\d+\]} $name]} {
+        return penalty
+    } elseif {[regexp {^u_leaf_array\.g_path\[\d+\]\.u_leaf\.(l16|l8|l4|l2|bits|sum_a)_q\[\d+\]} $name]} {
         return state
     } elseif {[regexp {^u_trellis\.metric\[\d+\]} $name]} {
         return metric
@@ -154,12 +157,14 @@ proc register_group {name} {
         return valid
     } elseif {[regexp {^u_banks\.g_set\[\d+\]\.g_path\[\d+\]\.value_q\[\d+\]} $name]} {
         return pointer
+    } elseif {[regexp {^u_control\.} $name]} {
+        return control
     }
     return ""
 }
 
 proc endpoint_classes {file} {
-    set classes {loop_metric loop_valid loop_state loop_pointer sram port crossing other}
+    set classes {loop_metric loop_valid loop_state loop_pointer leaf_datapath control_fanout sram port crossing other}
     set table {}
     foreach class $classes {
         dict set table $class {0 0.0 0.0}
@@ -188,21 +193,28 @@ proc endpoint_classes {file} {
         } else {
             set from [register_group [get_full_name $start_cell]]
             set to [register_group [get_full_name $stop_cell]]
-            if {$from in {state metric valid} && $to ne ""} {
+            if {$to eq "penalty"} {
+                set to state
+            }
+            if {$from in {penalty metric valid} && $to in {metric valid state pointer}} {
                 set class loop_$to
+            } elseif {$from eq "state" && $to eq "state"} {
+                set class leaf_datapath
+            } elseif {$from eq "control"} {
+                set class control_fanout
             } else {
                 set class other
             }
         }
         lassign [dict get $table $class] count worst total
         dict set table $class [list [expr {$count + 1}] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
-        puts $out [format "%-12s %8.1f  %s  %s" $class $slack $start_name $stop_name]
+        puts $out [format "%-14s %8.1f  %s  %s" $class $slack $start_name $stop_name]
     }
     close $out
     set lines {}
     foreach class $classes {
         lassign [dict get $table $class] count worst total
-        lappend lines [format "class %-12s %5d ends, worst %7.1f ps, total %9.1f ps" $class $count $worst $total]
+        lappend lines [format "class %-14s %5d ends, worst %7.1f ps, total %9.1f ps" $class $count $worst $total]
     }
     return $lines
 }
