@@ -56,7 +56,7 @@ equiv: $(BUILD_DIR)/1_synth.v
 
 # Floorplan, pins, grid and scan swap
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
+	@$(STAMP) $@ $< flow/floorplan.tcl flow/pin_map.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log

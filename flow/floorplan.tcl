@@ -131,32 +131,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.1f%% used with taps" [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
 
-# Pins: ingress west and egress east in the middle band, the rest in the gap of the south row
-set band_bottom [expr {$core_bottom + $bank_height + $halo}]
-set band_top [expr {$core_top - $bank_height - $halo}]
-set gap_west [expr {$west_pair_x + $pair_width + $halo}]
-set gap_east [expr {$east_pair_x - $halo}]
-set ingress_ports {}
-set egress_ports {}
-for {set bit 0} {$bit < 32} {incr bit} {
-    lappend ingress_ports "s_axis_tdata\[$bit\]"
-    lappend egress_ports "m_axis_tdata\[$bit\]"
+# Pins: ingress west and egress east in the middle band, core_clk at the die centre and the rest in
+# the gap of the south row, each where release 1.0's pin placer set it. The pin map holds them, so
+# that every speed grade has the same pins.
+source [file dirname [info script]]/pin_map.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
 }
-lappend ingress_ports s_axis_tlast s_axis_tvalid s_axis_tready
-lappend egress_ports m_axis_tlast m_axis_tvalid m_axis_tready
-set_io_pin_constraint -pin_names $ingress_ports -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $ingress_ports -group -order
-set_io_pin_constraint -pin_names $egress_ports -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $egress_ports -group -order
-
-# The core clock enters at the centre of the south edge
-if {$centre < $gap_west || $centre > $gap_east} {
-    error "floorplan: the die centre lies outside the gap of the south row"
+if {[llength $unplaced] > 0} {
+    error "floorplan: the pin map places no pin for [join $unplaced {, }]"
 }
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
-set south_ports [lmap port [get_ports {fab_clk *_rst_n ahb_* scan_*}] { get_name $port }]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$gap_west-$gap_east
-place_pins -hor_layers M4 -ver_layers M5
 
 # Power grid
 source [file dirname [info script]]/pdn.tcl

@@ -10,3 +10,7 @@ vars = { CORE_PERIOD_PS = "800" }
 name = "shift"
 sdc = ["constraints/giau_pacd_shift.sdc"]
 vars = { CORE_PERIOD_PS = "800" }
+
+# The workload runs core_clk at the grade's period; the bench takes the first +period_ns it is given
+[power]
+workload = "test=workload +period_ns=0.8"
