@@ -227,6 +227,18 @@ ir-paths:
 	python3 scripts/ir_drop_paths.py $(SIGNOFF_DIR) --def $(BUILD_DIR)/6_final.def --threads 4 \
 	    2>&1 | tee $(REPORTS_DIR)/ir_paths.log
 
+# What the SLVT cells cost in leakage and buy in slack, at SS and FF with the grade's sign-off parasitics
+.PHONY: slvt-cost
+slvt-cost:
+	mkdir -p $(REPORTS_DIR)
+	for corner in SS FF; do \
+	    SLVT_COST_REPORT=$(REPORTS_DIR)/slvt_cost_$$corner.rpt REPORT_CORNER=$$corner REPORT_DEF=$(REPORT_DEF) \
+	        REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
+	        openroad -no_splash -threads 4 -exit scripts/slvt_cost.tcl > $(REPORTS_DIR)/slvt_cost_$$corner.log 2>&1 || \
+	        { tail -5 $(REPORTS_DIR)/slvt_cost_$$corner.log; exit 1; }; \
+	    cat $(REPORTS_DIR)/slvt_cost_$$corner.rpt; \
+	done
+
 metric-loop:
 	mkdir -p $(REPORTS_DIR)
 	METRIC_REPORT=$(REPORTS_DIR)/metric_loop_SS.rpt REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) \
