@@ -13,3 +13,17 @@ giau_pacd,setup_slack_ns,0.028859
 giau_pacd,synth_cells,61738
 giau_pacd,timed_endpoints,50230
 giau_pacd,wire_length_um,654747
+giau_pacd-1g25,bench_cycles_per_codeword,771
+giau_pacd-1g25,cell_area_um2,10766.4
+giau_pacd-1g25,core_area_um2,37762.4
+giau_pacd-1g25,die_area_um2,39508.8
+giau_pacd-1g25,excepted_endpoints,1576
+giau_pacd-1g25,exceptions,14
+giau_pacd-1g25,hold_slack_ns,0.007774
+giau_pacd-1g25,max_delays_ns,0.8
+giau_pacd-1g25,period_ns,0.8
+giau_pacd-1g25,power_mw,41.3858
+giau_pacd-1g25,setup_slack_ns,0.01388
+giau_pacd-1g25,synth_cells,63230
+giau_pacd-1g25,timed_endpoints,50230
+giau_pacd-1g25,wire_length_um,649504
