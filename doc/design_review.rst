@@ -346,3 +346,44 @@ from the reading of the change that fed them from ``core_clk`` (commit
      - minor
      - Accepted. The workload power of run 7 includes it.
      - power of run 7
+
+Findings on release 1.0, settled in release 1.1
+-----------------------------------------------
+
+These findings on release 1.0 were settled with the 1.25 GHz grade. Release
+1.1 changes no RTL, so no reading of an RTL change was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The record of run 1 said that a whole sign-off run fits only 110,000
+       synthesized cells on the build machine, with no run behind it.
+     - minor
+     - The sentence is gone; the size decision rests on the planned 82,000
+       placed cells, and run 1's record says that no sign-off run was made at
+       ``SURV = 2``.
+     - text only
+   * - H2
+     - ``make signoff`` from a clean checkout on a machine without SciPy stopped
+       at ``make ir-paths``, and ``make scan-shift`` never ran, because no file
+       installed SciPy and the target scripts stopped at the first failure.
+     - moderate
+     - ``make python-packages`` installs ``requirements.txt``, and ``make
+       signoff`` and ``.ci/run`` use it; ``make signoff`` runs every target
+       script and lists the failures at the end.
+     - runs 11a and 11b; in the first 1g25 run (10c) ``ir-paths`` and
+       ``lef-pins`` failed, and the scripts between and after them still ran
+   * - H3
+     - The chip-level bench's mutant score depends on the draw (93% on the
+       release draw, 80% on seed 3).
+     - moderate
+     - None in the bench, which is fixed for this release; the survivors stay
+       listed in the README, and both draws were run on the 1g25 build.
+     - run 11a (release draw, 93% and 85%), run mut1g25s3 (seed 3, 80%)

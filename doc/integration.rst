@@ -4,12 +4,71 @@ Giau-PACD integration
 Giau-PACD is delivered as ``giau_pacd``, one flat ASAP7 macro that holds the
 decoder, its AHB-Lite slave and 12 SRAM macros (eight ``fakeram7_64x256``
 banks, two ``fakeram_256x64`` decision SRAMs and two ``fakeram7_64x28``
-ingress buffers). The decoder runs on ``core_clk`` at 1.1 GHz and the slave
-on ``fab_clk`` at 400 MHz, and the two clocks are asynchronous to each other.
+ingress buffers). The decoder runs on ``core_clk`` at 1.1 GHz in speed grade
+``1g10`` or at 1.25 GHz in grade ``1g25`` (see `Speed grades`_), and the
+slave on ``fab_clk`` at 400 MHz; the two clocks are asynchronous to each
+other. Except in `Speed grades`_, the figures of this guide are the 1g10
+grade's.
 The routed block holds |cell_count| cells. Its signals are routed on M2 to
 M7, while M8 and M9 carry only the supply mesh, whose straps are the VDD and
 VSS pins. The ports and registers are described in :doc:`interface`, and
 the decoding rule and the floorplan in :doc:`specification`.
+
+Speed grades
+------------
+
+The macro comes in two speed grades, built from the same RTL, outline, pins
+and macro placement by the same flow. Only the ``core_clk`` period and the
+bounds that follow it differ, so a grade is swapped at the top level without
+touching the floorplan or the routing to the pins.
+
+``make views`` builds the 1g10 grade's views in ``build/giau_pacd/views``,
+and ``make views GRADE=1g25`` the 1g25 grade's in
+``build/giau_pacd-1g25/views``. The file names are the same in both.
+
+What stays the same:
+
+- The footprint, the 225 signal pins with their layers, shapes and
+  positions, VDD and VSS on M8 and M9, and the metal obstructions.
+  Every grade places its pins from one pin map (``flow/pin_map.tcl``, taken
+  from release 1.0), and ``make lef-pins`` compares the two abstracts (0
+  differences in run 11a).
+- The port budgets in picoseconds (360, 410 and 1250 ps), the uncertainties,
+  the derates, ``fab_clk`` at 400 MHz, the shift mode at 100 MHz, the
+  supply bumps and the rate of 771 cycles a codeword.
+
+What changes:
+
+=================================  ======================  ======================
+Figure                             1g10 (run 8)            1g25 (run 11a)
+=================================  ======================  ======================
+core_clk period                    909 ps                  800 ps
+Scan port budget on core_clk       227.25 ps               200 ps
+Reset and crossing bounds          909 ps                  800 ps
+core_clk mean arrival, SS / FF     288.1 / 168.0 ps        296.6 / 174.9 ps
+core_clk insertion, SS / FF        330.6 / 195.2 ps        344.0 / 207.4 ps
+core_clk skew, SS / FF             30.0 / 26.8 ps          44.7 / 28.9 ps
+fab_clk mean arrival, SS / FF      197.4 / 115.6 ps        187.0 / 110.7 ps
+Setup at SS, hold at FF            +28.9 / +8.8 ps         +13.9 / +7.8 ps
+Workload power at SS               37.8 mW                 41.4 mW
+Static IR drop, VDD / VSS          1.51% / 1.53%           1.90% / 1.48%
+Placed cells                       72,422                  74,643
+Threshold mix, RVT / LVT / SLVT    81.5% / 18.5% / 0%      72.9% / 24.6% / 2.5%
+Leakage at SS, macros included     1.83 mW                 2.07 mW
+=================================  ======================  ======================
+
+- Timing models: each grade has its own Liberty views, written from its own
+  routed design at its own period. Use the pair of the grade that you
+  place; the arcs of the 1g25 grade are not those of the 1g10 grade scaled.
+- Constraints: the mode SDCs in the views carry the grade's period at their
+  head (``set ::CORE_PERIOD_PS``). The block's own constraints read
+  ``CORE_PERIOD_PS`` and stop if it is not set.
+- Power: the 1g25 grade draws about 10% more at the workload, and its
+  1,849 SLVT cells add about 0.15 mW of leakage at SS (``make slvt-cost``).
+  Size the top's grid for the grade with the higher current, and run the IR
+  analysis again with your bump points.
+- Clock entry: the mean arrival moves by 8.5 ps at SS and 6.9 ps at FF, so
+  the neighbours' clocks must follow the grade's figure.
 
 Outline and pins
 ----------------
@@ -73,8 +132,8 @@ Clock entry
 ``core_clk`` enters on M5 at the centre of the south edge (x = 125.712 um,
 on the nearest track), in the gap that the south bank row leaves for the
 clock entry and the AHB slave. ``fab_clk`` enters on M5 in the same gap.
-The periods are 909 ps on ``core_clk`` and 2500 ps on ``fab_clk`` in the
-functional mode, and 10 ns on both in the shift mode. Both trees are built
+The periods are 909 ps on ``core_clk`` (800 ps in the 1g25 grade) and
+2500 ps on ``fab_clk`` in the functional mode, and 10 ns on both in the shift mode. Both trees are built
 from LVT buffers without inverters. The clock gate of each SRAM hangs from
 the tree net whose arrival brings the SRAM clock pin closest to the median
 arrival of the flops at SS, so the SRAM clock pins are balanced with the
@@ -124,15 +183,17 @@ s_axis_* (ingress)                 core_clk  360 ps       demapper, adjacent
 m_axis_* (egress)                  core_clk  410 ps       MAC buffer, adjacent
 ahb_*                              fab_clk   1250 ps      bridge across the die
 scan_en, scan_in[29:0],            core_clk  227.25 ps    tester path, a quarter
-scan_out[29:0]                                            period
+scan_out[29:0]                               (200 ps in   period
+                                             1g25)
 scan_in[31:30], scan_out[31:30]    fab_clk   625 ps       tester path, a quarter
                                                           period
 =================================  ========  ===========  ==========================
 
 The reset pins carry no budget and assume nothing of their source. Each is
-bounded to 909 ps from the pin to the first stage of its synchronizer,
-without clock latency and without a hold check. The crossings between the
-two clocks are bounded to 909 ps in the same way.
+bounded to one core period (909 ps, 800 ps in the 1g25 grade) from the pin
+to the first stage of its synchronizer, without clock latency and without a
+hold check. The crossings between the two clocks are bounded to one core
+period in the same way.
 
 At sign-off the block closes with these worst slacks.
 
@@ -245,7 +306,8 @@ repaired as well.
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/giau_pacd/views``. Each
+``make views`` writes the hand-off set into ``build/giau_pacd/views``
+(``make views GRADE=1g25``: ``build/giau_pacd-1g25/views``). Each
 Liberty view and its SPEF are written in a session that loads one corner
 only, because with both loaded the fast view would take the slow
 clock-to-output and hide hold misses at the top.
@@ -267,8 +329,8 @@ giau_pacd.v              final netlist, written after routing without fillers
                          and tap cells
 giau_pacd_ss.spef,       parasitics extracted from the routed design with the
 giau_pacd_ff.spef        kit's extraction rules
-giau_pacd_func.sdc,      copies of the block's sign-off constraints of each mode
-giau_pacd_shift.sdc
+giau_pacd_func.sdc,      copies of the block's sign-off constraints of each mode,
+giau_pacd_shift.sdc      with the grade's ``core_clk`` period set at their head
 =======================  =========================================================
 
 The Liberty arcs count from the edge at the clock port, so they hold the

@@ -1,5 +1,92 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Giau-PACD is the design of commit a1ab040. It adds a second
+speed grade of the same macro: ``1g25``, with ``core_clk`` at 800 ps
+(1.25 GHz), beside ``1g10`` at 909 ps (1.1 GHz), which stays the default.
+Both grades have the same RTL, outline, pins, macro placement, supply pins
+and port budgets in picoseconds, so they are swapped at the top level
+without other change (:doc:`integration`, Speed grades). Later commits add
+only records and documents, and change no input of the flow or of
+sign-off.
+
+From a clean checkout of a1ab040 with an empty build folder, on 8 threads
+(``runs/r11_release_1_1.rst``):
+
+- ``make signoff GRADE=1g25 SIGNOFF_ARGS=--record`` (run 11a) gave SIGNOFF
+  PASS for ``giau_pacd-1g25`` with 28 checks passed, wrote the grade's rows
+  of ``runs/signoff.csv``, and all 10 target scripts passed, among them
+  ``make lef-pins``: 45 minutes.
+- ``make signoff`` (run 11b) gave SIGNOFF PASS for ``giau_pacd``, the 1g10
+  grade, against release 1.0's record, and all 9 target scripts passed. Its
+  layout is release 1.0's bit for bit.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The constraints take the ``core_clk`` period from ``CORE_PERIOD_PS``,
+  with the scan port budgets of a quarter period and the crossing and reset
+  bounds of one period; ``make GRADE=1g25`` and the grade's sign-off
+  configuration (``signoff/grades/``) set 800 ps, and the 1g25 workload runs
+  at that period. The view SDCs carry the period at their head.
+- Every grade places its signal pins from ``flow/pin_map.tcl``, taken from
+  release 1.0's floorplan, in place of the pin placer, and ``make lef-pins``
+  compares the two grades' abstracts.
+- Timing repair frees SLVT cells only where setup still misses, under a cap
+  of 20% (``SLVT_CAP_PCT``). The 1g25 grade holds 1,849 (2.5%); the 1g10
+  grade none.
+- Each stage summary sorts the failing setup ends by class; global routing
+  can be run as a stage of its own (``make global-route``).
+- ``make python-packages`` installs ``requirements.txt`` for ``make
+  signoff`` and CI, and ``make signoff`` runs every target script even
+  where one fails. ``make slvt-cost`` reports the SLVT cells' leakage and
+  slack.
+- No RTL, testbench or test vector changed.
+
+Figures of both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================  ==========================
+Figure                                 1g10, run 8 (= run 11b)     1g25, run 11a
+=====================================  ==========================  ==========================
+core_clk period                        909 ps                      800 ps
+Setup slack, worst of modes, SS        +28.9 ps                    +13.9 ps
+Hold slack, worst of modes, FF         +8.8 ps                     +7.8 ps
+core_clk insertion delay SS / FF       330.6 / 195.2 ps            344.0 / 207.4 ps
+core_clk skew SS / FF                  30.0 / 26.8 ps              44.7 / 28.9 ps
+Metric loop at SS                      +59.2 ps                    +37.0 ps
+Static IR drop VDD / VSS               1.51% / 1.53%               1.90% / 1.48%
+Workload power at SS                   37.8 mW                     41.4 mW
+Placed cells                           72,422                      74,643
+SLVT share                             0%                          2.5%
+Flops behind a clock gate              10,654 of 11,062 (96.3%)    the same
+Cycles a codeword                      771                         771
+DRC markers, LVS                       0, clean                    0, clean
+Lines, branches covered                99.6%, 99.5%                99.6%, 99.5%
+Mutants caught, all and control        93%, 85%                    93%, 85%
+Views against the flat design          300 values, 0 outside       300 values, 0 outside
+Pins against the 1g10 abstract         -                           0 differences
+=====================================  ==========================  ==========================
+
+Open items and known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No item is open in ``signoff/pending``. Those of release 1.0 below hold for
+both grades. The 1g25 grade adds these:
+
+* Its margins are small: setup +13.9 ps at SS, on the paths from
+  ``m_axis_tready`` to the traceback's clock gate enables; static IR drop
+  on VDD 1.90% against 2%; hold +7.8 ps at FF.
+* Its DRC was checked on the release run's draw of 84 windows only.
+* The mutant draw of seed 3 fails on its build as on the 1g10 build, at 80%
+  against 85%, with the same seven survivors (run mut1g25s3); the release
+  draw passes at 93% and 85%.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Giau-PACD is the design of commit 1a247b9. Later commits
 add only records, documents, unit tests and the ``fab_clk`` part of the
@@ -11,10 +98,11 @@ an empty build folder and gave SIGNOFF PASS, and its figures are recorded in
 ``runs/signoff.csv`` (``runs/r08_release.rst``).
 
 Hand-off
---------
+~~~~~~~~
 
 You build every view from the release commit with ``make views``, which
-places them in ``build/giau_pacd/views``. None of them is committed, and
+places them in ``build/giau_pacd/views`` (the 1g25 grade's, with ``make
+views GRADE=1g25``, in ``build/giau_pacd-1g25/views``). None of them is committed, and
 :doc:`integration` describes each.
 
 =======================  ======================================================
@@ -37,7 +125,7 @@ The documents that go with them are :doc:`specification`, :doc:`interface`
 and :doc:`integration`.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ===========================================
 Figure                                 Run 8
@@ -58,7 +146,7 @@ Mutants caught, all and control        93%, 85%
 =====================================  ===========================================
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No item is open in ``signoff/pending``. These weaknesses remain:
 

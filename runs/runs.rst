@@ -120,3 +120,47 @@ and the reasoning.
      - 0
      - 0
      - 10,517
+   * - :doc:`r10_grade_1g25`, 1g25 baseline (10b)
+     - 4c5c7bb
+     - 1
+     - global route, 800 ps, SLVT barred
+     - 63,242
+     - -59.0
+     - -3,360
+     - +8.3 at FF, global routes
+     - 0
+     - not run
+     - not measured
+   * - :doc:`r10_grade_1g25`, 1g25 with release 1.0's pins (10d)
+     - a1ab040
+     - 1
+     - GDS, 800 ps
+     - 63,230
+     - -82.5
+     - -11,192
+     - +7.1 at FF
+     - 0
+     - 0
+     - 10,766
+   * - :doc:`r11_release_1_1`, 1g25 (11a)
+     - a1ab040
+     - 1
+     - sign-off, release
+     - 63,230
+     - +13.9 (sign-off)
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 10,766
+   * - :doc:`r11_release_1_1`, 1g10 (11b)
+     - a1ab040
+     - 1
+     - sign-off, release
+     - 61,738
+     - +28.9 (sign-off)
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,517
