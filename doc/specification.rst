@@ -6,7 +6,8 @@ list-Viterbi search over the 16-state trellis of the convolutional precoder.
 Each trellis state keeps ``SURV`` survivor paths, and every path carries its
 own successive-cancellation (SC) decoder state for the polar transform. The
 block is one flat ASAP7 macro, ``giau_pacd``, clocked at 1.1 GHz
-(``core_clk``, 0.909 ns) with a 400 MHz control clock (``fab_clk``). It
+(``core_clk``, 0.909 ns) in speed grade ``1g10`` or at 1.25 GHz (0.8 ns) in
+grade ``1g25``, with a 400 MHz control clock (``fab_clk``). It
 sustains one codeword per 1,200 core cycles and holds 12 SRAMs.
 
 This document is the specification that the RTL, the reference model in
@@ -439,6 +440,7 @@ Clock      Port        func period   shift period uncertainty
                                                   (hold, setup)
 =========  ==========  ============  ===========  =================
 core_clk   core_clk    0.909 ns      10 ns        8 ps, 27 ps
+                       (1g25: 0.8)
 fab_clk    fab_clk     2.5 ns        10 ns        8 ps, 75 ps
 =========  ==========  ============  ===========  =================
 
@@ -464,7 +466,8 @@ Only three kinds of signal cross between the domains:
 * the synchronized reset of each domain, into the other, for the AHB capture
   rule in :doc:`interface`.
 
-Every crossing is bounded by ``set_max_delay`` of 0.909 ns with
+Every crossing is bounded by ``set_max_delay`` of one core period (0.909 ns,
+0.8 ns in the 1g25 grade) with
 ``-ignore_clock_latency`` and a hold false path. No scan chain crosses a
 domain.
 

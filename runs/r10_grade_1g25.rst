@@ -241,6 +241,10 @@ flow itself:
   useful skew that repair takes stays within the caps: 344.0 / 207.4 ps
   insertion and 44.7 / 28.9 ps skew at SS / FF (``make clock-report``).
 
+No end failed after detailed routing, on the flow's extraction or at
+sign-off, so no ECO on the routed database was needed, and the flow still
+has no ECO stage.
+
 What limits the grade
 ---------------------
 
