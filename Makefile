@@ -18,8 +18,11 @@ else
 $(error GRADE is 1g10 or 1g25, not '$(GRADE)')
 endif
 GRADE_SETTINGS = GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
-BUILD_DIR ?= build/$(SIGNOFF_NAME)
-REPORTS_DIR ?= build/reports/$(GRADE)
+# The build folder follows the grade and is never taken from the environment, which a make called
+# from another make's recipe inherits with the caller's folder; BUILD_DIR=... on the command line
+# still sets it
+BUILD_DIR = build/$(SIGNOFF_NAME)
+REPORTS_DIR = build/reports/$(GRADE)
 SIGNOFF_DIR = build/signoff/$(SIGNOFF_NAME)
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
