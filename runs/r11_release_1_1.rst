@@ -119,3 +119,13 @@ The layout's synthesized netlist, DEF and final netlist equal those of run 8
 loop and clock gating reports equal those of ``runs/reports/`` line for
 line but for their first line, which names the run, so they were not copied
 again.
+
+Fault cases of the reports
+--------------------------
+
+The constraints now take the period from ``CORE_PERIOD_PS``, and the metric
+loop's trial period sets that variable instead of rewriting the SDC. On the
+1g10 build of the same clone, ``bash tests/report_faults.sh`` gave 10 passed,
+0 failed, among them the metric loop at a trial period of 500 ps, which
+fails as it must.
+
