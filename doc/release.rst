@@ -10,8 +10,10 @@ speed grade of the same macro: ``1g25``, with ``core_clk`` at 800 ps
 Both grades have the same RTL, outline, pins, macro placement, supply pins
 and port budgets in picoseconds, so they are swapped at the top level
 without other change (:doc:`integration`, Speed grades). Later commits add
-only records and documents, and change no input of the flow or of
-sign-off.
+records, documents and a report of the SLVT cost. One, c1aa893, has the
+build folder follow ``GRADE`` instead of the environment, which CI's nested
+make calls need; with it, ``make gds views`` of either grade in run 11's
+build folder found every stage up to date, so no stage input changed.
 
 From a clean checkout of a1ab040 with an empty build folder, on 8 threads
 (``runs/r11_release_1_1.rst``):
@@ -80,7 +82,8 @@ both grades. The 1g25 grade adds these:
 * Its margins are small: setup +13.9 ps at SS, on the paths from
   ``m_axis_tready`` to the traceback's clock gate enables; static IR drop
   on VDD 1.90% against 2%; hold +7.8 ps at FF.
-* Its DRC was checked on the release run's draw of 84 windows only.
+* Its DRC was checked on three draws of 84 windows: the release run's and
+  seeds 2 and 3 (runs drc1g25s2 and drc1g25s3), all clean.
 * The mutant draw of seed 3 fails on its build as on the 1g10 build, at 80%
   against 85%, with the same seven survivors (run mut1g25s3); the release
   draw passes at 93% and 85%.

@@ -129,3 +129,21 @@ loop's trial period sets that variable instead of rewriting the SDC. On the
 0 failed, among them the metric loop at a trial period of 500 ps, which
 fails as it must.
 
+More DRC draws on the 1g25 layout
+---------------------------------
+
+On the 1g25 build of the same clone, ``--only drc`` with ``--seed 2`` and
+``--seed 3`` (runs drc1g25s2 and drc1g25s3, 5 cores each) passed with no
+judged marker, so three draws of 84 windows were checked on this layout.
+
+The build folder after c1aa893
+------------------------------
+
+A CI trial of df31dbb showed that ``make ci`` exported its build folder to
+the nested ``make GRADE=1g25`` calls, which then built the 1g25 grade in
+``build/giau_pacd``. Commit c1aa893 has ``BUILD_DIR`` follow the grade
+unless the command line sets it. With that commit checked out in the same
+clone, ``make gds views GRADE=1g25`` and ``make gds views`` ran no tool and
+only copied the mode SDCs, so every stage's inputs are those of runs 11a
+and 11b.
+
