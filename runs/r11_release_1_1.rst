@@ -147,3 +147,13 @@ clone, ``make gds views GRADE=1g25`` and ``make gds views`` ran no tool and
 only copied the mode SDCs, so every stage's inputs are those of runs 11a
 and 11b.
 
+CI trial
+--------
+
+``.ci/run`` from a fresh clone of f4dcb18 (the commit after c1aa893, which
+adds only this record's fault-case section), with an empty HOME and an empty
+build folder, gave 25 passed, 0 failed, exit 0, in 55 minutes. It built both
+grades through detailed routing, and ``make lef-pins`` compared the two
+abstracts in their own folders with 0 differences. Later commits change
+only records and documents.
+
