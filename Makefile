@@ -1,11 +1,22 @@
 # Giau-PACD build
 
-DESIGN_NAME ?= giau_pacd
+# The macro, chosen by VARIANT: empty for giau_pacd (SURV = 1, the released macro) or s2 for the
+# derivative giau_pacd_s2 (SURV = 2, 32 paths), which has its own top, file list, floorplan, pins,
+# sign-off configuration, build folder and reports. Both use the same constraints and stage scripts.
+VARIANT ?=
 
-# Speed grade, chosen by GRADE: 1g10 (core_clk 909 ps, the default) or 1g25 (core_clk 800 ps). Each
-# grade has its own build folder, sign-off name and reports, and the same RTL, outline and pins.
-# SLVT_CAP_PCT bounds the SLVT cells that timing repair may use, below the specification's 28%.
+# Speed grade of giau_pacd, chosen by GRADE: 1g10 (core_clk 909 ps, the default) or 1g25 (core_clk
+# 800 ps). Each grade has its own build folder, sign-off name and reports, and the same RTL, outline
+# and pins. The derivative has the 1g10 grade alone. SLVT_CAP_PCT bounds the SLVT cells that timing
+# repair may use, below the specification's 28%; SLVT_CAP_PCT=0 on the command line bars them.
 GRADE ?= 1g10
+ifeq ($(VARIANT),)
+DESIGN_NAME = giau_pacd
+RTL_LIST = rtl/files.f
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+PIN_SCRIPT = flow/pin_map.tcl
+SIGNOFF_CONFIG = signoff/giau_pacd.toml
+unexport CLOCK_TREE_VT
 ifeq ($(GRADE),1g10)
 CORE_PERIOD_PS = 909
 SIGNOFF_NAME = giau_pacd
@@ -18,21 +29,40 @@ else
 $(error GRADE is 1g10 or 1g25, not '$(GRADE)')
 endif
 GRADE_SETTINGS = GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
+SIGNOFF_DEFS = -D grade=$(GRADE)
+REPORTS_DIR = build/reports/$(GRADE)
+else ifeq ($(VARIANT),s2)
+ifneq ($(GRADE),1g10)
+$(error the derivative giau_pacd_s2 has the 1g10 grade alone, not '$(GRADE)')
+endif
+DESIGN_NAME = giau_pacd_s2
+RTL_LIST = rtl/files_s2.f
+FLOORPLAN_SCRIPT = flow/floorplan_s2.tcl
+PIN_SCRIPT = flow/pins_s2.tcl
+SIGNOFF_CONFIG = signoff/giau_pacd_s2.toml
+CORE_PERIOD_PS = 909
+SIGNOFF_NAME = giau_pacd_s2
+SLVT_CAP_PCT = 20
+export CLOCK_TREE_VT = SL
+GRADE_SETTINGS = VARIANT=s2 CORE_PERIOD_PS=$(CORE_PERIOD_PS) SLVT_CAP_PCT=$(SLVT_CAP_PCT) CLOCK_TREE_VT=$(CLOCK_TREE_VT)
+SIGNOFF_DEFS =
+REPORTS_DIR = build/reports/s2
+else
+$(error VARIANT is empty or s2, not '$(VARIANT)')
+endif
 # The build folder follows the grade and is never taken from the environment, which a make called
 # from another make's recipe inherits with the caller's folder; BUILD_DIR=... on the command line
 # still sets it
 BUILD_DIR = build/$(SIGNOFF_NAME)
-REPORTS_DIR = build/reports/$(GRADE)
 SIGNOFF_DIR = build/signoff/$(SIGNOFF_NAME)
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_LIST ?= rtl/files.f
 SDC_FUNC = constraints/giau_pacd_func.sdc
 SDC_SHIFT = constraints/giau_pacd_shift.sdc
 
 include tools/tools.mk
 
-export DESIGN_NAME BUILD_DIR THREADS PLATFORM_DIR RTL_LIST SDC_FUNC GRADE CORE_PERIOD_PS SLVT_CAP_PCT
+export DESIGN_NAME BUILD_DIR THREADS PLATFORM_DIR RTL_LIST SDC_FUNC GRADE CORE_PERIOD_PS SLVT_CAP_PCT VARIANT
 export SYNTH_DIR = $(BUILD_DIR)
 
 SHELL = /bin/bash
@@ -59,10 +89,10 @@ equiv: $(BUILD_DIR)/1_synth.v
 
 # Floorplan, pins, grid and scan swap
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/floorplan.tcl flow/pin_map.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
+	@$(STAMP) $@ $< $(FLOORPLAN_SCRIPT) $(PIN_SCRIPT) flow/pdn.tcl $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
-	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log
+	$(LAYOUT_RUN) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD_DIR)/2_floorplan.log
 
 # Placement, scan stitching and design repair
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -186,7 +216,7 @@ lef-pins:
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) --early $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFS) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)_early
 
 # Floorplan and scan plan of the placed design
 check-floorplan:
@@ -261,9 +291,9 @@ TARGET_SCRIPTS = clock-report metric-loop slvt-share check-floorplan clock-gatin
     $(if $(filter 1g25,$(GRADE)),lef-pins)
 signoff: $(BUILD_DIR)/6_final.gds views python-packages
 	@failed=""; \
-	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFS) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	for target in $(TARGET_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$target GRADE=$(GRADE) SCAN_DEF=$(BUILD_DIR)/6_final.def \
+	    $(MAKE) --no-print-directory $$target GRADE=$(GRADE) VARIANT=$(VARIANT) SCAN_DEF=$(BUILD_DIR)/6_final.def \
 	        REPORT_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef REPORT_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef \
 	        || failed="$$failed $$target"; \
 	done; \

@@ -49,9 +49,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Build the trees from LVT buffers
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -no_inverters
+# Build the trees from LVT buffers, or from SLVT where CLOCK_TREE_VT asks for them: the derivative's
+# larger die puts its far corners about 30 um further from the clock entry
+set tree_vt [expr {[info exists ::env(CLOCK_TREE_VT)] ? $::env(CLOCK_TREE_VT) : "L"}]
+set tree_buffers [lmap size {4 6f 8 12f} { format BUFx%s_ASAP7_75t_%s $size $tree_vt }]
+if {$tree_vt ne "L"} {
+    unset_dont_use $tree_buffers
+}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -max_skew 30 -no_inverters
 
 # Find the buffers below a net that drive register clock pins
 proc leaf_buffers {net} {
@@ -215,6 +220,9 @@ dict for {name source} $sram_sources {
 }
 estimate_parasitics -placement
 repair_clock_tree -max_skew 30
+if {$tree_vt ne "L"} {
+    set_dont_use $tree_buffers
+}
 
 # Time ports against the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -78,6 +78,28 @@ step views_1g25 make check-views GRADE=1g25
 step lef_pins make lef-pins
 step lef_pins_faults bash tests/lef_pins_faults.sh build/giau_pacd/views/giau_pacd.lef
 
+# The derivative giau_pacd_s2: generated sources, bench at its size, flow through detailed routing,
+# routed figures, constraints, floorplan and equivalence
+signoff_function_s2() {
+    signoff run signoff/giau_pacd_s2.toml --only lock,design,bench --out build/signoff/ci_function_s2 \
+        | tee "$LOGS/signoff_function_s2.out"
+    verdict "$LOGS/signoff_function_s2.out"
+}
+
+signoff_early_s2() {
+    signoff run signoff/giau_pacd_s2.toml --early build/giau_pacd_s2/3_place.def --out build/signoff/ci_early_s2 \
+        | tee "$LOGS/signoff_early_s2.out"
+    verdict "$LOGS/signoff_early_s2.out"
+}
+
+step variant_sources python3 scripts/write_variant.py --check
+step signoff_function_s2 signoff_function_s2
+step flow_s2 make finish VARIANT=s2 THREADS="$THREADS"
+step routed_s2 python3 scripts/check_routed.py build/giau_pacd_s2/reports/6_final.summary.rpt build/giau_pacd_s2/5_route.log signoff/pending
+step signoff_early_s2 signoff_early_s2
+step floorplan_s2 make check-floorplan VARIANT=s2
+step equivalence_final_s2 make equiv-final VARIANT=s2 THREADS="$THREADS"
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
