@@ -6,7 +6,8 @@ module giau_pacd
   parameter int  SURV = 1,
   parameter int  SCAN_CHAINS = 32,
   localparam int NPATH = 16 * SURV,
-  localparam int CW = (SURV == 2) ? 2 : 1
+  localparam int CW = (SURV == 2) ? 2 : 1,
+  localparam int SW = (SURV == 2) ? 4 : 1
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
@@ -107,6 +108,7 @@ module giau_pacd
   logic [NPATH-1:0][4:0]    pen0;
   logic [NPATH-1:0][4:0]    pen1;
   logic [NPATH-1:0][CW-1:0] choice;
+  logic [NPATH-1:0][SW-1:0] select;
   logic [63:0]              decision_word;
   logic [NPATH-1:0][15:0]   leaf_bits;
   logic [NPATH-1:0][15:0]   leaf_sum_a;
@@ -320,6 +322,7 @@ module giau_pacd
     .pen0          (pen0),
     .pen1          (pen1),
     .choice        (choice),
+    .select        (select),
     .decision_word (decision_word),
     .search        (search),
     .search_done   (search_done),
@@ -339,7 +342,7 @@ module giau_pacd
     .load         (leaf_load),
     .load_save_a  (load_save_a),
     .load_data    (leaf_data),
-    .choice       (choice),
+    .select       (select),
     .pen0         (pen0),
     .pen1         (pen1),
     .bits         (leaf_bits),

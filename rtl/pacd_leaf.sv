@@ -4,7 +4,7 @@ module pacd_leaf
   import pacd_pkg::*;
 #(
   parameter int  SURV = 2,
-  localparam int CW = (SURV == 2) ? 2 : 1
+  localparam int SW = (SURV == 2) ? 4 : 1
 ) (
   input  logic          clk,
   input  logic          clock_enable,
@@ -15,7 +15,7 @@ module pacd_leaf
   input  logic          load,
   input  logic          load_save_a,
   input  logic [95:0]   load_data,
-  input  logic [CW-1:0] choice,
+  input  logic [SW-1:0] select,
   input  leaf_state_t   cand_state [2*SURV],
   output leaf_state_t   next_v0,
   output leaf_state_t   next_v1,
@@ -164,10 +164,10 @@ module pacd_leaf
   assign next_holds = bit_index[0] & bit_index[1];
   assign bit_select = 16'd1 << bit_index;
 
-  // Decode the choice
+  // Decode the select: one-hot at two survivors, the candidate's index at one
   always_comb begin
     for (int c = 0; c < NCAND; c++) begin
-      take[c] = stepping & (choice == CW'(c));
+      take[c] = stepping & ((SURV == 2) ? select[c % SW] : (select == SW'(c)));
     end
   end
 

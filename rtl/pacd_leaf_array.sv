@@ -5,7 +5,7 @@ module pacd_leaf_array
 #(
   parameter int  SURV = 2,
   localparam int NPATH = 16 * SURV,
-  localparam int CW = (SURV == 2) ? 2 : 1
+  localparam int SW = (SURV == 2) ? 4 : 1
 ) (
   input  logic                     clk,
   input  logic                     clock_enable,
@@ -16,7 +16,7 @@ module pacd_leaf_array
   input  logic [NPATH-1:0]         load,
   input  logic                     load_save_a,
   input  logic [3:0][95:0]         load_data,
-  input  logic [NPATH-1:0][CW-1:0] choice,
+  input  logic [NPATH-1:0][SW-1:0] select,
   output logic [NPATH-1:0][4:0]    pen0,
   output logic [NPATH-1:0][4:0]    pen1,
   output logic [NPATH-1:0][15:0]   bits,
@@ -54,7 +54,7 @@ module pacd_leaf_array
       .load         (load[p]),
       .load_save_a  (load_save_a),
       .load_data    (load_data[p%4]),
-      .choice       (choice[p]),
+      .select       (select[p]),
       .cand_state   (candidates),
       .next_v0      (next_v0[p]),
       .next_v1      (next_v1[p]),

@@ -3,7 +3,8 @@
 module pacd_trellis #(
   parameter int  SURV = 2,
   localparam int NPATH = 16 * SURV,
-  localparam int CW = (SURV == 2) ? 2 : 1
+  localparam int CW = (SURV == 2) ? 2 : 1,
+  localparam int SW = (SURV == 2) ? 4 : 1
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -13,6 +14,7 @@ module pacd_trellis #(
   input  logic [NPATH-1:0][4:0]    pen0,
   input  logic [NPATH-1:0][4:0]    pen1,
   output logic [NPATH-1:0][CW-1:0] choice,
+  output logic [NPATH-1:0][SW-1:0] select,
   output logic [63:0]              decision_word,
   input  logic                     search,
   output logic                     search_done,
@@ -26,6 +28,49 @@ module pacd_trellis #(
   // Test the modulo compare
   function automatic logic ahead(input logic [9:0] a, input logic [9:0] b);
     return (a - b) >= 10'd512;
+  endfunction
+
+  // Reduce (mj + pj) - (mi + pi), modulo 1024, to a sum word and a carry word
+  // The four terms mj + ~mi + pj + ~pi go through two carry-save levels, with the two 1s of both
+  // negations in the free low bits of the carry words, so that one addition of the two words is left.
+  function automatic logic [19:0] difference_words(input logic [9:0] mj, input logic [9:0] mi,
+                                                   input logic [4:0] pj, input logic [4:0] pi);
+    logic [9:0] a;
+    logic [9:0] b;
+    logic [9:0] c;
+    logic [9:0] d;
+    logic [9:0] sum1;
+    logic [9:0] carry1;
+    logic [9:0] sum2;
+    logic [9:0] carry2;
+    a = mj;
+    b = ~mi;
+    c = {5'd0, pj};
+    d = ~{5'd0, pi};
+    sum1 = a ^ b ^ c;
+    carry1 = {(a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0]), 1'b1};
+    sum2 = sum1 ^ carry1 ^ d;
+    carry2 = {(sum1[8:0] & carry1[8:0]) | (sum1[8:0] & d[8:0]) | (carry1[8:0] & d[8:0]), 1'b1};
+    return {carry2, sum2};
+  endfunction
+
+  // Form the top bit of the sum of both words
+  // A parallel prefix forms the carry into bit 9 alone, so that the rank needs no full difference.
+  function automatic logic top_of_difference(input logic [19:0] words);
+    logic [9:0] sum2;
+    logic [9:0] carry2;
+    logic [8:0] g;
+    logic [8:0] p;
+    {carry2, sum2} = words;
+    g = sum2[8:0] & carry2[8:0];
+    p = sum2[8:0] ^ carry2[8:0];
+    for (int span = 1; span < 9; span = span * 2) begin
+      for (int k = 8; k >= span; k--) begin
+        g[k] = g[k] | (p[k] & g[k-span]);
+        p[k] = p[k] & p[k-span];
+      end
+    end
+    return sum2[9] ^ carry2[9] ^ g[8];
   endfunction
 
   logic [NPATH-1:0][9:0] metric;
@@ -69,11 +114,15 @@ module pacd_trellis #(
       for (genvar i = 0; i < 4; i++) begin : g_row
         for (genvar j = 0; j < 4; j++) begin : g_column
           if (j > i) begin : g_pair
-            logic [9:0] difference;
+            logic [19:0] words;
+            logic [9:0]  difference;
+            logic        j_above_i;
 
-            assign difference = parent_metric[j] + 10'(penalty[j]) - parent_metric[i] - 10'(penalty[i]);
-            assign above[i][j] = candidate_valid[j] & (~candidate_valid[i] | (difference >= 10'd512));
-            assign above[j][i] = ~above[i][j];
+            assign words = difference_words(parent_metric[j], parent_metric[i], penalty[j], penalty[i]);
+            assign difference = words[19:10] + words[9:0];
+            assign j_above_i = candidate_valid[j] & (~candidate_valid[i] | top_of_difference(words));
+            assign above[i][j] = j_above_i;
+            assign above[j][i] = ~j_above_i;
             assign trails[j][i] = difference > 10'd320;
             assign trails[i][j] = (difference != 10'd0) & (difference < 10'd704);
           end else if (j == i) begin : g_self
@@ -111,6 +160,11 @@ module pacd_trellis #(
       assign valid_next[2*n+1] = slot1_valid;
       assign choice[2*n] = {first[3] | first[2], first[3] | first[1]};
       assign choice[2*n+1] = {second[3] | second[2], second[3] | second[1]};
+
+      // The leaf units take the rank one-hot, so that no encoding and decoding lie between the
+      // compares and their candidate multiplexers
+      assign select[2*n] = first;
+      assign select[2*n+1] = second;
     end else begin : g_one
       logic [9:0] difference;
       logic       upper;
@@ -122,6 +176,7 @@ module pacd_trellis #(
       assign metric_next[n] = upper ? candidate_metric[1] : candidate_metric[0];
       assign valid_next[n] = upper ? candidate_valid[1] : candidate_valid[0];
       assign choice[n] = upper;
+      assign select[n] = upper;
     end
   end
 
