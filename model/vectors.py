@@ -220,8 +220,23 @@ def clash_groups(parents, surv):
     return counts
 
 
-def clash_score(result):
-    return sum(clash_groups(result.parents, DESIGN_SURV))
+def clash_score(result, surv=DESIGN_SURV):
+    return sum(clash_groups(result.parents, surv))
+
+
+def pick_clash(candidates, results, surv):
+    scores = [clash_score(result, surv) for result in results]
+    order = sorted(range(len(candidates)), key=lambda n: -scores[n])[:CLASH_KEPT]
+    order.sort()
+    kept = [results[n] for n in order]
+    groups = [count for result in kept for count in clash_groups(result.parents, surv)]
+    four = sum(count == GROUP for count in groups)
+    typical = sum(scores) / len(scores) / (len(groups) / len(kept))
+    notes = [
+        f"chosen from {len(candidates)} candidates: {sum(groups)} distinct stage-32 slots in {len(groups)} g16 groups of four",
+        f"mean {sum(groups) / len(groups):.2f} slots a group against {typical:.2f} over all candidates, {four} groups read four slots",
+    ]
+    return order, kept, notes
 
 
 # Files
@@ -309,30 +324,27 @@ def main():
         results = decode_all(frames)
         write_set(name, frames, results, saturation_notes(name, frames, results))
 
-        # Repeat the random, workload, edge and saturated frames at the other size
-        if name in ("random.hex", "workload.hex", "saturated.hex", "k0_k256.hex"):
-            for frame in frames:
-                frame.surv = OTHER_SURV
-            results = decode_all(frames)
-            write_set(f"surv{OTHER_SURV}_" + name, frames, results, saturation_notes(name, frames, results))
+        # Repeat the set at the other size
+        for frame in frames:
+            frame.surv = OTHER_SURV
+        results = decode_all(frames)
+        write_set(f"surv{OTHER_SURV}_" + name, frames, results, saturation_notes(name, frames, results))
 
     # Pick the candidates that read the most distinct stage-32 slots
     rng = np.random.default_rng(16)
     mask = np.ones(pac.N, dtype=bool)
     candidates = [noisy_frame(mask, rng.uniform(-1.0, 3.0), rng) for _ in range(CLASH_CANDIDATES)]
+    print(f"decoding {CLASH_CANDIDATES} clash candidates at SURV={DESIGN_SURV}", flush=True)
     results = decode_all(candidates)
-    scores = [clash_score(result) for result in results]
-    order = sorted(range(len(candidates)), key=lambda n: -scores[n])[:CLASH_KEPT]
-    order.sort()
-    kept = [results[n] for n in order]
-    groups = [count for result in kept for count in clash_groups(result.parents, DESIGN_SURV)]
-    four = sum(count == GROUP for count in groups)
-    typical = sum(scores) / len(scores) / (len(groups) / len(kept))
-    notes = [
-        f"chosen from {CLASH_CANDIDATES} candidates: {sum(groups)} distinct stage-32 slots in {len(groups)} g16 groups of four",
-        f"mean {sum(groups) / len(groups):.2f} slots a group against {typical:.2f} over all candidates, {four} groups read four slots",
-    ]
+    order, kept, notes = pick_clash(candidates, results, DESIGN_SURV)
     write_set("clash.hex", [candidates[n] for n in order], kept, notes)
+
+    # Pick again at the other size, since its g16 groups of four hold other paths
+    others = [Frame(frame.mask, frame.llrs, OTHER_SURV) for frame in candidates]
+    print(f"decoding {CLASH_CANDIDATES} clash candidates at SURV={OTHER_SURV}", flush=True)
+    results = decode_all(others)
+    order, kept, notes = pick_clash(others, results, OTHER_SURV)
+    write_set(f"surv{OTHER_SURV}_clash.hex", [others[n] for n in order], kept, notes)
 
     print(f"done in {time.time() - started:.0f} s")
 

@@ -21,6 +21,10 @@ SETS = [
     "clash.hex",
     "surv2_random.hex",
     "surv2_workload.hex",
+    "surv2_k0_k256.hex",
+    "surv2_saturated.hex",
+    "surv2_mixed_k.hex",
+    "surv2_clash.hex",
 ]
 
 
