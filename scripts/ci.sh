@@ -47,8 +47,21 @@ signoff_early() {
     verdict "$LOGS/signoff_early_$1.out"
 }
 
+# The rank compare's proof must fail on each broken copy, with a counterexample and not for want of
+# an answer
+proof_faults() {
+    local fault output
+    for fault in compare carry; do
+        output=$(bash tests/prove_top_of_difference.sh --fault "$fault")
+        echo "$output"
+        echo "$output" | grep -q '^\[proof\] FAILED' || return 1
+    done
+}
+
 # Functional checks
 step model python3 -m pytest -q tests/test_model.py
+step rank_proof bash tests/prove_top_of_difference.sh
+step rank_proof_faults proof_faults
 step units_core_a bash tests/unit/run_core_a.sh
 step units_core_b bash tests/unit/run_core_b.sh
 step units_periph bash tests/unit/run_periph.sh

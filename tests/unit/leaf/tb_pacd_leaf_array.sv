@@ -9,6 +9,7 @@ module tb_pacd_leaf_array;
 
   localparam int NPATH = 16 * SURV;
   localparam int CW = (SURV == 2) ? 2 : 1;
+  localparam int SW = (SURV == 2) ? 4 : 1;
   localparam int NCAND = 2 * SURV;
 
   logic                     clk;
@@ -19,6 +20,7 @@ module tb_pacd_leaf_array;
   logic                     load_save_a;
   logic [3:0][95:0]         load_data;
   logic [NPATH-1:0][CW-1:0] choice;
+  logic [NPATH-1:0][SW-1:0] select;
   logic [NPATH-1:0][4:0]    pen0;
   logic [NPATH-1:0][4:0]    pen1;
   logic [NPATH-1:0][15:0]   bits;
@@ -36,7 +38,7 @@ module tb_pacd_leaf_array;
     .load       (load),
     .load_save_a(load_save_a),
     .load_data  (load_data),
-    .choice     (choice),
+    .select     (select),
     .pen0       (pen0),
     .pen1       (pen1),
     .bits       (bits),
@@ -196,7 +198,17 @@ module tb_pacd_leaf_array;
     bit_index = 4'(draw());
     load_save_a = 1'(draw());
     for (int m = 0; m < 4; m++) load_data[m] = {draw(), draw(), draw()};
-    for (int p = 0; p < NPATH; p++) choice[p] = CW'(draw());
+    for (int p = 0; p < NPATH; p++) begin
+      choice[p] = CW'(draw());
+      select[p] = SW'(draw());
+    end
+  endfunction
+
+  // Drive the select of the drawn choices, one-hot at two survivors and the choice itself at one
+  function automatic void drive_select();
+    for (int p = 0; p < NPATH; p++) begin
+      select[p] = (SURV == 2) ? SW'(1 << int'(choice[p])) : SW'(choice[p]);
+    end
   endfunction
 
   function automatic void add(input action_kind_t kind, input leaf_op_t kind_op, input int index, input int group,
@@ -281,6 +293,7 @@ module tb_pacd_leaf_array;
       ACTION_STEP: begin
         op = LEAF_STEP;
         bit_index = action.index;
+        drive_select();
       end
       default: idle_cycles++;
     endcase

@@ -7,6 +7,7 @@ module tb_pacd_trellis;
 
   localparam int NPATH = 16 * SURV;
   localparam int CW = (SURV == 2) ? 2 : 1;
+  localparam int SW = (SURV == 2) ? 4 : 1;
   localparam int NCAND = 2 * SURV;
   localparam int NPAIR = NPATH / 2;
 
@@ -18,6 +19,7 @@ module tb_pacd_trellis;
   logic [NPATH-1:0][4:0]    pen0;
   logic [NPATH-1:0][4:0]    pen1;
   logic [NPATH-1:0][CW-1:0] choice;
+  logic [NPATH-1:0][SW-1:0] select;
   logic [63:0]              decision_word;
   logic                     search;
   logic                     search_done;
@@ -34,6 +36,7 @@ module tb_pacd_trellis;
     .pen0         (pen0),
     .pen1         (pen1),
     .choice       (choice),
+    .select       (select),
     .decision_word(decision_word),
     .search       (search),
     .search_done  (search_done),
@@ -300,7 +303,8 @@ module tb_pacd_trellis;
 
   // Run one step and check it
   task automatic run_step(input bit is_frozen, input int mode);
-    logic [63:0] expected_word;
+    logic [63:0]   expected_word;
+    logic [SW-1:0] expected_select;
     drive_penalties(mode);
     if (mode == 4 && is_frozen && SURV == 2) steer_state0();
     if (mode == 5) deposit_metrics();
@@ -313,6 +317,15 @@ module tb_pacd_trellis;
       expected_word[CW*p +: CW] = CW'(next_choice[p]);
       if (int'(choice[p]) != next_choice[p]) begin
         fail($sformatf("path %0d choice %0d expected %0d", p, choice[p], next_choice[p]));
+      end
+
+      // Check the leaf select, one-hot at two survivors and the choice itself at one
+      expected_select = (SURV == 2) ? SW'(1 << next_choice[p]) : SW'(next_choice[p]);
+      if (select[p] !== expected_select) begin
+        fail($sformatf("path %0d select %b expected %b", p, select[p], expected_select));
+      end
+      if (SURV == 1 && select[p] !== SW'(choice[p])) begin
+        fail($sformatf("path %0d select %b differs from choice %b", p, select[p], choice[p]));
       end
     end
     if (decision_word !== expected_word) begin
