@@ -220,7 +220,8 @@ early: $(BUILD_DIR)/3_place.odb
 
 # Floorplan and scan plan of the placed design
 check-floorplan:
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def \
+	    --limits $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 # Scan shift through every chain of the laid-out netlist
 SCAN_DEF ?= $(BUILD_DIR)/3_place.def

@@ -117,6 +117,10 @@ write_mutant leaf_g_always_saturated
 write_mutant trellis_difference_bit8
 write_mutant leaf_f4_root_tie
 write_mutant leaf_load_sign_lane1
+write_mutant trellis_select_slot1_first
+write_mutant trellis_prefix_span4
+write_mutant trellis_words_carry
+write_mutant leaf_select_rotated
 
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
@@ -141,6 +145,17 @@ for surv in 1 2; do
     run_mutant trellis 1 trellis_difference_bit8
   fi
 
+  # The select, prefix and carry-word mutants sit in the compare of two survivors, which only SURV=2 builds
+  if [ "$surv" = 2 ]; then
+    for mutant in trellis_select_slot1_first trellis_prefix_span4 trellis_words_carry; do
+      if [ -f "$build/rtl_$mutant/pacd_trellis.sv" ] &&
+         build_bench "$mutant" 2 tb_pacd_trellis rtl/pacd_pkg.sv "$build/rtl_$mutant/pacd_trellis.sv" \
+           tests/unit/trellis/tb_pacd_trellis.sv; then
+        run_mutant trellis 2 "$mutant"
+      fi
+    done
+  fi
+
   if build_bench leaf "$surv" tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/pacd_leaf.sv rtl/pacd_leaf_array.sv \
        tests/unit/leaf/tb_pacd_leaf_array.sv; then
     run_pass leaf "$surv"
@@ -157,6 +172,14 @@ for mutant in leaf_g_saturation leaf_g_difference leaf_g_always_saturated leaf_f
     run_mutant leaf 1 "$mutant"
   fi
 done
+
+# Check the select mutant at SURV=2, because the one-hot select exists only there
+if [ -f "$build/rtl_leaf_select_rotated/pacd_leaf.sv" ] &&
+   build_bench leaf_select_rotated 2 tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv \
+     "$build/rtl_leaf_select_rotated/pacd_leaf.sv" "$build/rtl_leaf_select_rotated/pacd_leaf_array.sv" \
+     tests/unit/leaf/tb_pacd_leaf_array.sv; then
+  run_mutant leaf 2 leaf_select_rotated
+fi
 
 if [ "$failures" -ne 0 ]; then
   say "FAILED, $failures problems"

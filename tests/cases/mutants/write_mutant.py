@@ -171,6 +171,41 @@ SKID_LAST_SLOT1_STUCK = {
     ],
 }
 
+# State 5 of the two-survivor trellis drives the select of slot 1 from the first rank
+TRELLIS_SELECT_SLOT1_FIRST = {
+    "pacd_trellis.sv": [
+        ("      assign select[2*n+1] = second;\n", "      assign select[2*n+1] = (n == 5) ? first : second;\n"),
+    ],
+}
+
+# The rank prefix skips its span of 4, so a carry into bit 9 from bits 1 to 4 is lost
+TRELLIS_PREFIX_SPAN4 = {
+    "pacd_trellis.sv": [
+        ("    for (int span = 1; span < 9; span = span * 2) begin\n",
+         "    for (int span = 1; span < 9; span = (span == 2) ? 8 : span * 2) begin\n"),
+    ],
+}
+
+# The second carry word of the pair compare drops its injected 1, so every difference is one short
+TRELLIS_WORDS_CARRY = {
+    "pacd_trellis.sv": [
+        ("    carry2 = {(sum1[8:0] & carry1[8:0]) | (sum1[8:0] & d[8:0]) | (carry1[8:0] & d[8:0]), 1'b1};\n",
+         "    carry2 = {(sum1[8:0] & carry1[8:0]) | (sum1[8:0] & d[8:0]) | (carry1[8:0] & d[8:0]), 1'b0};\n"),
+    ],
+}
+
+# Path 9 of the two-survivor leaf array takes candidate c on the select bit of candidate c + 1
+LEAF_SELECT_ROTATED = {
+    "pacd_leaf.sv": [
+        ("  parameter int  SURV = 2,\n", "  parameter int  SURV = 2,\n  parameter int  PATH = 0,\n"),
+        ("      take[c] = stepping & ((SURV == 2) ? select[c % SW] : (select == SW'(c)));\n",
+         "      take[c] = stepping & ((SURV == 2) ? select[(c + ((PATH == 9) ? 1 : 0)) % SW] : (select == SW'(c)));\n"),
+    ],
+    "pacd_leaf_array.sv": [
+        ("      .SURV(SURV)\n    ) u_leaf (", "      .SURV(SURV),\n      .PATH(p)\n    ) u_leaf ("),
+    ],
+}
+
 MUTANTS = {
     "leaf_g_saturation": LEAF_G_SATURATION,
     "leaf_g_difference": LEAF_G_DIFFERENCE,
@@ -188,6 +223,10 @@ MUTANTS = {
     "control_bit_index_11": CONTROL_BIT_INDEX_11,
     "walk_active_inverted": WALK_ACTIVE_INVERTED,
     "skid_last_slot1_stuck": SKID_LAST_SLOT1_STUCK,
+    "trellis_select_slot1_first": TRELLIS_SELECT_SLOT1_FIRST,
+    "trellis_prefix_span4": TRELLIS_PREFIX_SPAN4,
+    "trellis_words_carry": TRELLIS_WORDS_CARRY,
+    "leaf_select_rotated": LEAF_SELECT_ROTATED,
 }
 
 
