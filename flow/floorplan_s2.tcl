@@ -34,18 +34,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline: a 1.6:1 die whose core the cells with scan and the macros fill to 63%. Until RTL freeze the
-# outline follows the netlist: the core height is the least whole number of rows that reaches the
-# area, with a 2.16 um margin all round, and the die width a multiple of 0.432 um, the common step of
-# sites and M5 tracks, nearest to 1.6 times the die height.
+# Outline, fixed at RTL freeze: the 1.6:1 die whose core the frozen netlist's cells with scan and its
+# macros filled to 63.0%. Before the freeze the outline followed the netlist: the core height was the
+# least whole number of 0.27 um rows that reached (cells + macros) / 0.63, with a 2.16 um margin all
+# round, and the die width the multiple of 0.432 um, the common step of sites and M5 tracks, nearest to
+# 1.6 times the die height. For the frozen netlist (17,208 um2 of cells with scan, 14,029 um2 of
+# macros) that gave the figures below, which no longer move with the netlist.
 set margin 2.16
-set utilization 0.63
-set row 0.27
-set wanted [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil((-(1.6 * 2 * $margin - 2 * $margin) + sqrt(pow(1.6 * 2 * $margin - 2 * $margin, 2) + 4 * 1.6 * $wanted)) / (2 * 1.6) / $row) * $row}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round(1.6 * $die_height / 0.432) * 0.432}]
+set die_width 287.280
+set die_height 179.550
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_left $margin
 set core_bottom $margin
 set core_right [format %.3f [expr {$margin + $core_width}]]
