@@ -393,6 +393,16 @@ pointers, and nothing between the choice and those flops computes. It cannot
 be pipelined or made multicycle, because step ``i + 1`` starts from the
 choices of step ``i``.
 
+With ``SURV = 2`` the loop carries four candidates a state. The rank of
+candidate ``j`` over ``i`` is the top bit of ``(mj + pj) - (mi + pi)`` modulo
+1024, formed from two carry-save levels of ``mj + ~mi + pj + ~pi`` and a
+parallel prefix of the carry into bit 9, so that no full difference lies on
+the way. The spread guard adds the same two carry-save words once. The leaf
+units take the rank one-hot (``select``), so that no encoding or decoding lies
+between the compares and the survivor copy, while the binary choice feeds the
+decision word and the stage pointers. With ``SURV = 1`` both forms are the
+choice bit, and the logic is the same as before.
+
 Tree engine pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -622,3 +632,96 @@ gate's delay and its input wire, brings the SRAM clock pin closest to the
 median arrival of the flops at SS, so that insertion delay (at most 380 ps)
 and skew (at most 60 ps) hold across flops and SRAM clock pins at SS and FF.
 The eight bank SRAMs sit behind the decoder's clock gate and their own.
+
+Two-survivor derivative
+-----------------------
+
+``giau_pacd_s2`` is the same decoder with ``SURV = 2``, 32 paths, as a macro
+of its own beside ``giau_pacd``. It has exactly the ports, clocks, modes,
+memories and constraints of ``giau_pacd`` at 1.1 GHz, and the same instance
+names, so that both can sit in one library and share the constraints and
+stage scripts. Its top and bench top are generated from ``giau_pacd``'s.
+Build it with ``make ... VARIANT=s2``.
+
+Size
+~~~~
+
+Synthesis gives about 121,000 cells and 15,400 registers, and placement with
+the clock tree and repairs about 139,000 placed cells. That is twice
+``giau_pacd``'s 72,000 less the tree engine, control, ingress, egress and
+AHB logic that both sizes share. The leaf array (77,000 cells) and the trellis
+unit (11,000 to 12,000) are 72% of the synthesized cells. The estimate of
+160,000 placed cells from the first synthesis at this size is corrected to
+140,000: the leaf units have shrunk since (sign and magnitude arithmetic, one
+gate a flop group), and the derivative's own loop changes take a further
+2,500 cells out.
+
+Floorplan
+~~~~~~~~~
+
+The core holds the synthesized cells with scan and the 12 macros at 63%,
+with the 2.16 um margin, row height and column step of ``giau_pacd``. The
+same 12 SRAMs stand on a larger die, so they take 28% of the core against 37%,
+and the plan is set by the leaf array rather than by the banks.
+
+The outline was fixed at the derivative's RTL freeze from the frozen
+netlist, 17,208 um2 of cells with their scan flops and 14,029 um2 of macros:
+
+=====================  =====================================================
+Die                    287.280 x 179.550 um, 51,581 um2, 1.600:1, long
+                       side horizontal
+Core                   282.960 x 175.230 um, 49,583 um2, 2.16 um margin
+Utilization            63.0% at the floorplan, 63.3% with the tap cells
+=====================  =====================================================
+
+Every survivor copy of the metric loop can cross the whole leaf array, since
+a child's four candidates come from four parent paths in two states, spread
+over the array by the state shuffle. The plan therefore keeps a cross of free
+core at the die centre for the 32 leaf units and the trellis unit: a middle
+band between the bank rows and a column between the bank pairs. The trellis
+unit settles at its centre, and the longest select runs about 110 um to the
+arms of the cross. Release 1.0's plan, scaled, would have spread the banks
+along both rows and left a band of 1.6 times the core's height to width,
+whose far ends lie about 140 um from the centre.
+
+==================  ===============  =====  ==========================================
+Macro               Size (um)        Count  Place
+==================  ===============  =====  ==========================================
+fakeram7_64x256     33.25 x 46.8     8      four facing pairs in the corners, banks
+                                            0 to 3 north, 4 to 7 south
+fakeram_256x64      16.72 x 42.0     2      east end of both rows, pins west
+fakeram7_64x28      14.63 x 6.0      2      west edge, middle, pins east
+==================  ===============  =====  ==========================================
+
+Each bank pair is a mirrored bank, a 19.9 um channel and an unmirrored bank,
+with the pins of both on the channel. The channel holds the bank-port
+registers, the hold buffers of both banks' inputs and the lanes of the tree
+engine that read them, so that the 768 bits a cycle of the tree's reads stay
+inside the pairs and only the lanes' results (96 bits a cycle to the leaf
+units) cross the die. The west pairs stand against the west core edge, and
+the east pairs end 10.8 um short of the decision SRAMs. The decision SRAMs
+face west toward the traceback, which sits between them at the east end of
+the band beside the egress pins. The ingress SRAMs face east into the ingress
+logic and the channel register at the west end of the band, beside the
+ingress pins.
+
+The pins keep the edges of ``giau_pacd``: ingress in the middle band of the
+west edge and egress in the middle band of the east edge, both in bit order,
+and ``core_clk`` at the centre of the south edge with the AHB, ``fab_clk``,
+reset and scan pins in the south gap between the south pairs. The pins are
+placed by the pin placer for this outline and are not those of ``giau_pacd``.
+The bumps follow the plan of ``giau_pacd`` over the larger die, 24 for VDD and
+15 for VSS, generated from the floorplan's M9 straps.
+
+Clock plan
+~~~~~~~~~~
+
+The far corners of the die lie about 310 um of wire from the clock entry at
+the south centre, against 280 um in ``giau_pacd``. With its LVT tree the
+derivative's insertion at SS was 370 ps after the tree and 401 ps on the
+global routes, over the limit of 380 ps. The derivative's tree is therefore
+built from SLVT buffers (``CLOCK_TREE_VT=SL``), which gave 317 ps after the
+tree and 339 ps on the global routes. The SRAM clock gates are hooked to the
+tree as in ``giau_pacd``. The tree's buffers are the derivative's only SLVT
+cells unless repair frees more.
+
