@@ -387,3 +387,83 @@ These findings on release 1.0 were settled with the 1.25 GHz grade. Release
      - None in the bench, which is fixed for this release; the survivors stay
        listed in the README, and both draws were run on the 1g25 build.
      - run 11a (release draw, 93% and 85%), run mut1g25s3 (seed 3, 80%)
+
+Metric loop changes of the two-survivor derivative
+---------------------------------------------------
+
+The derivative ``giau_pacd_s2`` changes the metric loop at ``SURV = 2`` alone:
+the leaf units take the one-hot rank (``select``), and the rank and the spread
+guard come from carry-save words (``runs/r12_s2_first_pass.rst``). A reader
+who had no part in the change worked through the diff and the committed RTL,
+ran the lint, the unit benches, a SAT proof and exhaustive and per-state
+checks, and reported these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The first form drove ``above[j][i]`` from ``~above[i][j]`` beside the
+       compare function. Verilator then reported a combinational loop on
+       ``above`` at ``SURV = 2``, so the lint failed and the trellis bench
+       and one mutant did not build. The logic was correct.
+     - serious for the flow
+     - Both halves of ``above`` are driven from one net a pair
+       (``j_above_i``).
+     - ``tests/unit/run_core_a.sh``: lint at both sizes, the trellis bench
+       at both sizes
+   * - D2
+     - Could the carry-save top bit differ from the modulo compare, or the two
+       words from the full difference that the guard reads?
+     - none found
+     - None needed.
+     - ``tests/prove_top_of_difference.sh``, a SAT proof over all 2^30
+       inputs on the trellis source itself, with two fault cases that fail;
+       an exhaustive simulation of all inputs, not committed
+   * - D3
+     - The prefix updates ``g`` and ``p`` in place. Reading an already
+       updated lower bit would give a wrong carry.
+     - none found
+     - The loop counts ``k`` down within each span, so ``g[k-span]`` is read
+       before it is written.
+     - the proof of D2, which reads the RTL's own loop
+   * - D4
+     - With invalid candidates or ties, could ``select`` differ from the
+       one-hot of ``choice``, so that the leaf state and the stage pointers
+       follow different parents?
+     - none within the specification
+     - None needed. A per-state SAT check (not committed) found ``select``
+       equal to ``1 << choice`` on both slots of every state while the
+       valid metrics lie within 475 of each other, and within 511 in the
+       two states tried.
+     - trellis bench, which checks ``select`` on every path at every step
+       (21,517 ties and 153,129 invalid picks in one run)
+   * - D5
+     - At a spread of 512, outside the bound, the modulo order of four
+       candidates can form a cycle (state 0 with 733, 228, 227 and 739). No
+       candidate is then first, so the leaf takes none while the pointers
+       take candidate 0.
+     - information
+     - None. Slot 0 is then invalid either way, and the specification's
+       spread bound of 475 holds, which the reference model and the trellis
+       bench assert at every step.
+     - trellis bench (widest spread 471)
+   * - D6
+     - The unit benches had no RTL mutant of the ``SURV = 2`` compare or of
+       the select wiring.
+     - minor
+     - Mutants of the slot-1 select, the prefix, the carry word and a
+       rotated leaf select were added to ``tests/unit/run_core_a.sh``.
+     - ``tests/unit/run_core_a.sh``
+   * - D7
+     - The stage pointers still decode the binary choice, so an encoding and
+       a decoding remain on the path from the compare to the pointer flops.
+     - information
+     - Kept, since the pointer class did not fail after repair. The
+       specification's metric loop section says which flops take which form.
+     - ``loop_pointer`` class in run 12
