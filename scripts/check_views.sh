@@ -12,6 +12,7 @@ FLAT_FROM=
 MODEL_SS=
 MODEL_FF=
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
+DESIGN=${DESIGN_NAME:-giau_pacd}
 export PLATFORM_DIR
 
 usage() {
@@ -74,7 +75,7 @@ fi
 
 # Check the abstract against the layout
 failed=0
-echo "check views: abstract ${CHECK_LEF:-$VIEWS_DIR/giau_pacd.lef} against $CHECK_DEF, log in $CHECK_OUT/abstract.log"
+echo "check views: abstract ${CHECK_LEF:-$VIEWS_DIR/$DESIGN.lef} against $CHECK_DEF, log in $CHECK_OUT/abstract.log"
 run_step abstract "" 1 "$CHECK_OUT/abstract.log"
 status=$?
 grep -E '^(FAIL  abstract|abstract: )' "$CHECK_OUT/abstract.log" | sed 's/^/check views:   /'
@@ -90,8 +91,8 @@ fi
 for corner in ss ff; do
     model=MODEL_${corner^^}
     log=$CHECK_OUT/model_$corner.log
-    echo "check views: ${corner^^} model ${!model:-$VIEWS_DIR/giau_pacd_$corner.lib}, log in $log"
-    MODEL_LIB=${!model:-$VIEWS_DIR/giau_pacd_$corner.lib} run_step model $corner 1 "$log"
+    echo "check views: ${corner^^} model ${!model:-$VIEWS_DIR/${DESIGN}_$corner.lib}, log in $log"
+    MODEL_LIB=${!model:-$VIEWS_DIR/${DESIGN}_$corner.lib} run_step model $corner 1 "$log"
     status=$?
     grep -E '^(pass|FAIL)  ' "$log" | sed "s/^/check views: ${corner^^}   /"
     verdict=$(tail -n 1 "$log")

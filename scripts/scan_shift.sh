@@ -10,6 +10,7 @@ CHAINS=32
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 DEF=build/giau_pacd/3_place.def
 NETLIST=
+DESIGN=${DESIGN_NAME:-giau_pacd}
 export PLATFORM_DIR
 
 usage() {
@@ -59,7 +60,7 @@ if [ -n "$DEF" ]; then
   [ -f "$DEF" ] || fail "no layout $DEF, run the flow first"
   [ -d "$PLATFORM_DIR/lef" ] || fail "no platform views in $PLATFORM_DIR"
   command -v openroad > /dev/null || fail "no openroad on PATH"
-  NETLIST=$OUT/giau_pacd.v
+  NETLIST=$OUT/$DESIGN.v
   rm -f "$NETLIST"
   echo "scan shift: writing the netlist of $DEF"
   if ! SCAN_DEF=$DEF SCAN_NETLIST=$NETLIST timeout 300 openroad -no_splash -exit scripts/scan_netlist.tcl \
@@ -87,7 +88,8 @@ grep -e 'FAULT' "$OUT/walk.log" || true
 echo "scan shift: simulating both clocks at 10 ns with seed $SEED, log in $OUT/sim.log"
 sim_start=$SECONDS
 # shellcheck disable=SC2086
-timeout 900 $SIM_RUN_4_THREADS -f "$OUT/models.f" "$NETLIST" tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+timeout 900 $SIM_RUN_4_THREADS -f "$OUT/models.f" "$NETLIST" "+define+SCAN_TOP=$DESIGN" tests/scan/scan_shift_tb.sv \
+  --top scan_shift_tb \
   "+chains=$OUT/chains.hex" "+seed=$SEED" > "$OUT/sim.log" 2>&1
 sim_status=$?
 echo "scan shift: simulation ended with exit $sim_status after $((SECONDS - sim_start)) s"

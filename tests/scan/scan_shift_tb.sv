@@ -38,7 +38,11 @@ module scan_shift_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
 
-  giau_pacd dut (
+  // The macro's top module: giau_pacd unless the script names the derivative
+`ifndef SCAN_TOP
+`define SCAN_TOP giau_pacd
+`endif
+  `SCAN_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),

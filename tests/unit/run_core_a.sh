@@ -121,6 +121,7 @@ write_mutant trellis_select_slot1_first
 write_mutant trellis_prefix_span4
 write_mutant trellis_words_carry
 write_mutant leaf_select_rotated
+write_mutant trellis_odd_over_even_stuck
 
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
@@ -136,6 +137,14 @@ for surv in 1 2; do
      build_bench scan_not_reset "$surv" tb_pacd_trellis rtl/pacd_pkg.sv "$build/rtl_scan_not_reset/pacd_trellis.sv" \
        tests/unit/trellis/tb_pacd_trellis.sv; then
     run_mutant trellis "$surv" scan_not_reset
+  fi
+  # The result scan's odd-over-even mutant runs at SURV=1 alone. At SURV=2 the pair of the scan is the
+  # two slots of one state, and slot 1 is never valid without slot 0 nor ahead of it, so by a reading
+  # of the RTL (not a proof) the mutant is equivalent there, and the SURV=2 bench passed on it once.
+  if [ "$surv" = 1 ] && [ -f "$build/rtl_trellis_odd_over_even_stuck/pacd_trellis.sv" ] &&
+     build_bench trellis_odd_over_even_stuck 1 tb_pacd_trellis rtl/pacd_pkg.sv \
+       "$build/rtl_trellis_odd_over_even_stuck/pacd_trellis.sv" tests/unit/trellis/tb_pacd_trellis.sv; then
+    run_mutant trellis 1 trellis_odd_over_even_stuck
   fi
 
   # The difference mutant sits in the compare of one survivor, which only SURV=1 builds

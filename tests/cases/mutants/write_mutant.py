@@ -206,6 +206,15 @@ LEAF_SELECT_ROTATED = {
     ],
 }
 
+# The result scan never prefers the odd path of a pair over the even one (sign-off's survivor 28 of the
+# two-survivor draw, the term '~even_valid | ahead(odd_metric, even_metric)' stuck at 0)
+TRELLIS_ODD_OVER_EVEN_STUCK = {
+    "pacd_trellis.sv": [
+        ("  assign odd_over_even = odd_valid & (~even_valid | ahead(odd_metric, even_metric));\n",
+         "  assign odd_over_even = odd_valid & 1'b0;\n"),
+    ],
+}
+
 MUTANTS = {
     "leaf_g_saturation": LEAF_G_SATURATION,
     "leaf_g_difference": LEAF_G_DIFFERENCE,
@@ -227,6 +236,7 @@ MUTANTS = {
     "trellis_prefix_span4": TRELLIS_PREFIX_SPAN4,
     "trellis_words_carry": TRELLIS_WORDS_CARRY,
     "leaf_select_rotated": LEAF_SELECT_ROTATED,
+    "trellis_odd_over_even_stuck": TRELLIS_ODD_OVER_EVEN_STUCK,
 }
 
 
