@@ -27,3 +27,18 @@ giau_pacd-1g25,setup_slack_ns,0.01388
 giau_pacd-1g25,synth_cells,63230
 giau_pacd-1g25,timed_endpoints,50230
 giau_pacd-1g25,wire_length_um,649504
+giau_pacd_s2,bench_cycles_per_codeword,1037
+giau_pacd_s2,cell_area_um2,18665.9
+giau_pacd_s2,core_area_um2,49583.1
+giau_pacd_s2,die_area_um2,51581.1
+giau_pacd_s2,die_aspect,1.6
+giau_pacd_s2,excepted_endpoints,1576
+giau_pacd_s2,exceptions,14
+giau_pacd_s2,hold_slack_ns,0.00532
+giau_pacd_s2,max_delays_ns,0.909
+giau_pacd_s2,period_ns,0.909
+giau_pacd_s2,power_mw,48.077
+giau_pacd_s2,setup_slack_ns,0.024169
+giau_pacd_s2,synth_cells,120923
+giau_pacd_s2,timed_endpoints,67928
+giau_pacd_s2,wire_length_um,1.25682e+06
