@@ -164,3 +164,36 @@ and the reasoning.
      - 0
      - 0
      - 10,517
+   * - :doc:`r12_s2_first_pass`, baseline (12b)
+     - d25fa53
+     - 2
+     - global route
+     - 123,477
+     - -76.6
+     - not kept
+     - +8.3 at FF
+     - 0
+     - not run
+     - not kept
+   * - :doc:`r12_s2_first_pass`, loop changes (12d)
+     - 7d8cb62
+     - 2
+     - global route
+     - 120,935
+     - -78.6
+     - -2,368
+     - +8.1 at FF
+     - 0
+     - not run
+     - not kept
+   * - :doc:`r12_s2_first_pass`, first full pass (12e)
+     - 2d12bb3
+     - 2
+     - sign-off
+     - 120,923
+     - +24.2 (sign-off)
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 18,666
