@@ -330,3 +330,12 @@ The four mutants that survived the sign-off draw:
   the codeword counter, and 108, the result scan's reset: the three known
   survivors of ``giau_pacd``, each caught by a unit bench
   (``frozen_bit_packed``, ``codeword_count_bit19``, ``scan_not_reset``).
+
+The 1g10 grade after the derivative (run 12f)
+---------------------------------------------
+
+``make signoff THREADS=8`` of the 1g10 grade at 84bcc3d, from an empty
+build folder, gave **SIGNOFF PASS giau_pacd**, 29 passed, record 16 of 16
+against release 1.0's rows, and all 9 target scripts passed, ``check-views``
+(3 passed) and ``scan-shift`` (33 passed) among them with the scripts of
+d779391. The 1g25 grade was not signed off again after d779391.
