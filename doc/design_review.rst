@@ -467,3 +467,17 @@ checks, and reported these findings.
      - Kept, since the pointer class did not fail after repair. The
        specification's metric loop section says which flops take which form.
      - ``loop_pointer`` class in run 12
+   * - D8
+     - Sign-off's mutant 28 of run 12e, the result scan's
+       ``~even_valid | ahead(odd_metric, even_metric)`` stuck at 0, survived
+       at ``SURV = 2``. Found by the mutant draw, not by the reader.
+     - information
+     - None in the design: the mutant is equivalent at this size. Slot 1 of
+       a state is never valid without slot 0 nor ahead of it, so the scan's
+       odd-over-even pick is never taken. The order rests on the 320 window
+       of slot 1 alone: on a copy with the rank compare reversed (tried once,
+       not a committed case) the proof still held.
+     - ``tests/prove_pair_order.sh``: temporal induction from reset over
+       the trellis unit at ``SURV = 2``, proved at induction length 1; it
+       fails with a counterexample from reset on two broken copies (slots
+       swapped at the metric registers, pairs read crosswise by the scan)

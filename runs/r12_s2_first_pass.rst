@@ -324,8 +324,11 @@ The four mutants that survived the sign-off draw:
   stuck at 0. The core unit bench catches it at ``SURV = 1``
   (``trellis_odd_over_even_stuck``). At ``SURV = 2`` the unit bench passed
   on it: the scan's pair is the two slots of one state, and slot 1 is never
-  valid without slot 0 nor ahead of it, so by a reading of the RTL, not a
-  proof, it is equivalent at this size.
+  valid without slot 0 nor ahead of it, so it is equivalent at this size.
+  That was first a reading of the RTL. ``tests/prove_pair_order.sh``, added
+  after run 12f, proves it by temporal induction from reset on the trellis
+  unit at ``SURV = 2`` (induction length 1, about 100 s), and fails with a
+  counterexample on its two broken copies (design review D8).
 * 94, the egress packing's ``mask_shift[0]`` stuck at 1, 105, bit 19 of
   the codeword counter, and 108, the result scan's reset: the three known
   survivors of ``giau_pacd``, each caught by a unit bench

@@ -58,10 +58,22 @@ proof_faults() {
     done
 }
 
+# The pair order proof must fail on each broken copy, with a counterexample from reset
+pair_order_faults() {
+    local fault output
+    for fault in swap scan; do
+        output=$(bash tests/prove_pair_order.sh --fault "$fault")
+        echo "$output"
+        echo "$output" | grep -q '^\[proof\] FAILED' || return 1
+    done
+}
+
 # Functional checks
 step model python3 -m pytest -q tests/test_model.py
 step rank_proof bash tests/prove_top_of_difference.sh
 step rank_proof_faults proof_faults
+step pair_order_proof bash tests/prove_pair_order.sh
+step pair_order_faults pair_order_faults
 step units_core_a bash tests/unit/run_core_a.sh
 step units_core_b bash tests/unit/run_core_b.sh
 step units_periph bash tests/unit/run_periph.sh
