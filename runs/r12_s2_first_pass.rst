@@ -341,4 +341,23 @@ The 1g10 grade after the derivative (run 12f)
 build folder, gave **SIGNOFF PASS giau_pacd**, 29 passed, record 16 of 16
 against release 1.0's rows, and all 9 target scripts passed, ``check-views``
 (3 passed) and ``scan-shift`` (33 passed) among them with the scripts of
-d779391. The 1g25 grade was not signed off again after d779391.
+d779391.
+
+The 1g25 grade after the derivative (run 12g)
+---------------------------------------------
+
+``make signoff GRADE=1g25 THREADS=8``, started at a3e8f7f on a new machine
+with an empty build folder (the commits made while it ran touched only
+tests, CI and documents), gave **SIGNOFF PASS giau_pacd-1g25**, 29 passed (record
+16 of 16 against run 11a's rows), and all 10 target scripts passed,
+``check-views``, ``scan-shift`` and ``lef-pins`` among them. The whole make
+call, synthesis and both grades' layouts included (``lef-pins`` builds the
+1g10 grade's views), took 1,385 s; the sign-off run itself 815 s. Memory
+sampled every 30 s peaked at 23.5 GB.
+
+Its figures equal run 11a's to the digits that sign-off prints: setup
++13.9 ps at SS (``m_axis_tready`` to ``clockgate$_60/ENA``), hold +7.8 ps at
+FF (``u_control.bit_index_q[3]`` to a leaf flop's SI), static IR 1.903% on
+VDD and 1.492% on VSS, 41.39 mW at SS, 74,643 placed cells, 649,504 um of
+wire, and 14 exceptions on 1,576 ends. Both released grades therefore still
+give SIGNOFF PASS after the derivative's commits (runs 12f and 12g).

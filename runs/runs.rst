@@ -197,3 +197,14 @@ and the reasoning.
      - 0
      - 0
      - 18,666
+   * - :doc:`r12_s2_first_pass`, 1g25 after the derivative (12g)
+     - a3e8f7f
+     - 1
+     - sign-off
+     - 63,230
+     - +13.9 (sign-off)
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 10,766
