@@ -84,7 +84,7 @@ step signoff_function signoff_function
 # Flow at full size through detailed routing, 1g10 grade (the default)
 step flow make finish THREADS="$THREADS"
 step routed_cases bash tests/check_routed_cases.sh
-step routed python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt build/giau_pacd/5_route.log signoff/pending
+step routed python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt build/giau_pacd/5_route.log signoff/pending giau_pacd
 step signoff_early signoff_early 1g10 build/giau_pacd
 step floorplan make check-floorplan
 step floorplan_faults bash tests/check_floorplan_faults.sh
@@ -96,7 +96,7 @@ step views make check-views
 
 # The 1g25 grade: flow, routed figures, constraints, equivalence, views, and its pins against the 1g10 grade's
 step flow_1g25 make finish GRADE=1g25 THREADS="$THREADS"
-step routed_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25/reports/6_final.summary.rpt build/giau_pacd-1g25/5_route.log signoff/pending
+step routed_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25/reports/6_final.summary.rpt build/giau_pacd-1g25/5_route.log signoff/pending giau_pacd-1g25
 step signoff_early_1g25 signoff_early 1g25 build/giau_pacd-1g25
 step equivalence_final_1g25 make equiv-final GRADE=1g25 THREADS="$THREADS"
 step views_1g25 make check-views GRADE=1g25
@@ -120,7 +120,7 @@ signoff_early_s2() {
 step variant_sources python3 scripts/write_variant.py --check
 step signoff_function_s2 signoff_function_s2
 step flow_s2 make finish VARIANT=s2 THREADS="$THREADS"
-step routed_s2 python3 scripts/check_routed.py build/giau_pacd_s2/reports/6_final.summary.rpt build/giau_pacd_s2/5_route.log signoff/pending
+step routed_s2 python3 scripts/check_routed.py build/giau_pacd_s2/reports/6_final.summary.rpt build/giau_pacd_s2/5_route.log signoff/pending giau_pacd_s2
 step signoff_early_s2 signoff_early_s2
 step floorplan_s2 make check-floorplan VARIANT=s2
 step equivalence_final_s2 make equiv-final VARIANT=s2 THREADS="$THREADS"

@@ -9,14 +9,14 @@ count=0
 
 # Run one case and compare its exit code
 expect() {
-    local want=$1 summary=$2 log=$3 pending=$4
+    local want=$1 summary=$2 log=$3 pending=$4 name=${5:-giau_pacd}
     count=$((count + 1))
-    python3 scripts/check_routed.py "$cases/$summary" "$cases/$log" "$cases/$pending" > /dev/null
+    python3 scripts/check_routed.py "$cases/$summary" "$cases/$log" "$cases/$pending" "$name" > /dev/null
     local got=$?
     if { [ "$want" = pass ] && [ $got -eq 0 ]; } || { [ "$want" = fail ] && [ $got -ne 0 ]; }; then
-        echo "pass $summary, $log, $pending: the check gives $want as it must"
+        echo "pass $summary, $log, $pending, $name: the check gives $want as it must"
     else
-        echo "FAIL $summary, $log, $pending: expected $want, exit code $got"
+        echo "FAIL $summary, $log, $pending, $name: expected $want, exit code $got"
         failures=$((failures + 1))
     fi
 }
@@ -27,5 +27,13 @@ expect fail setup_miss.rpt clean.log pending_empty
 expect pass setup_miss.rpt clean.log pending_setup
 expect fail met.rpt clean.log pending_setup
 expect fail missing.rpt clean.log pending_empty
+expect fail setup_miss.rpt clean.log pending_setup giau_pacd-1g25
+expect fail setup_miss.rpt clean.log pending_setup_other giau_pacd
+expect pass setup_miss.rpt clean.log pending_setup_other giau_pacd-1g25
+expect pass setup_miss.rpt clean.log pending_setup_pattern giau_pacd_s2
+expect fail met.rpt clean.log pending_setup_pattern giau_pacd_s2
+expect fail setup_miss.rpt clean.log pending_setup_unnamed
+expect fail met.rpt clean.log pending_bad_item
+expect pass met.rpt clean.log pending_signoff_row
 echo "routed check cases: $((count - failures)) passed, $failures failed"
 [ $failures -eq 0 ]
