@@ -103,10 +103,10 @@ step views_1g25 make check-views GRADE=1g25
 step lef_pins make lef-pins
 step lef_pins_faults bash tests/lef_pins_faults.sh build/giau_pacd/views/giau_pacd.lef
 
-# The derivative giau_pacd_s2: generated sources, bench at its size, flow through detailed routing,
-# routed figures, constraints, floorplan and equivalence
+# The derivative giau_pacd_s2: generated sources, bench, coverage and mutants at its size, flow through
+# detailed routing, routed figures, constraints, floorplan and equivalence
 signoff_function_s2() {
-    signoff run signoff/giau_pacd_s2.toml --only lock,design,bench --out build/signoff/ci_function_s2 \
+    signoff run signoff/giau_pacd_s2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_s2 \
         | tee "$LOGS/signoff_function_s2.out"
     verdict "$LOGS/signoff_function_s2.out"
 }
