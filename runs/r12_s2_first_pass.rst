@@ -361,3 +361,28 @@ FF (``u_control.bit_index_q[3]`` to a leaf flop's SI), static IR 1.903% on
 VDD and 1.492% on VSS, 41.39 mW at SS, 74,643 placed cells, 649,504 um of
 wire, and 14 exceptions on 1,576 ends. Both released grades therefore still
 give SIGNOFF PASS after the derivative's commits (runs 12f and 12g).
+
+CI trial with the derivative's steps (run 12h)
+----------------------------------------------
+
+``.ci/run`` from a fresh clone of fe3d3fd, with an empty HOME and an empty
+build folder, at 8 threads, gave 36 passed, 0 failed, exit 0, in 3,282 s (55
+minutes), while the two DRC draws below ran beside it on 4 more cores. The
+derivative's steps took 797 s of it: ``signoff run --only
+lock,design,bench,coverage,mutants`` 324 s, the flow through detailed
+routing 216 s, ``--early`` 228 s, the floorplan check 4 s and the final
+equivalence proof 25 s. The pair order proof took 176 s and its two fault
+cases 18 s. CI itself had passed on a3e8f7f in 2,673 s, before the
+derivative's coverage and mutants and the pair order proof were added.
+
+More DRC draws on the derivative (runs drcs2s2 and drcs2s3)
+-----------------------------------------------------------
+
+``make finish gds VARIANT=s2 THREADS=8`` at fe3d3fd rebuilt the
+derivative's layout from the inputs of run 12e (138,554 cells; the flow
+took 242 s). ``signoff run signoff/giau_pacd_s2.toml -D
+layout=build/giau_pacd_s2 --only drc --seed N -j 4`` with seeds 2 and 3
+passed, each on 105 of the die's 522 windows (1,322 s and 1,253 s).
+Windows repeat between draws and sign-off does not say which it drew, so
+the number of distinct windows checked is not known.
+
