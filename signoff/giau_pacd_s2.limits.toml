@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the corrected estimate of 160,000 placed cells at two survivors per state
-cells = 320000
+# Ceiling at twice the corrected estimate of 140,000 placed cells at two survivors per state
+cells = 280000
 
 [limits]
 ir_drop_pct = 2.0
@@ -100,7 +100,22 @@ load_ff = 4.0
 figure = "bench_cycles_per_codeword"
 max = 1200
 
-# Outline 1.6:1, long side horizontal; its area is fixed at the derivative's RTL freeze
+# Outline fixed at the derivative's RTL freeze: die 287.280 x 179.550 um, 1.6:1, long side horizontal
+[[goal]]
+figure = "die_area_um2"
+min = 51575
+max = 51590
+
+[[goal]]
+figure = "die_width_um"
+min = 287.27
+max = 287.29
+
+[[goal]]
+figure = "die_height_um"
+min = 179.54
+max = 179.56
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
