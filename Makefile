@@ -38,7 +38,7 @@ endif
 DESIGN_NAME = giau_pacd_s2
 RTL_LIST = rtl/files_s2.f
 FLOORPLAN_SCRIPT = flow/floorplan_s2.tcl
-PIN_SCRIPT = flow/pins_s2.tcl
+PIN_SCRIPT = flow/pin_map_s2.tcl
 SIGNOFF_CONFIG = signoff/giau_pacd_s2.toml
 CORE_PERIOD_PS = 909
 SIGNOFF_NAME = giau_pacd_s2
@@ -207,12 +207,17 @@ check-views: views
 	bash scripts/check_views.sh --views $(BUILD_DIR)/views --def $(BUILD_DIR)/6_final.def
 
 # The 1g25 grade's LEF pins against the 1g10 grade's, which are release 1.0's: both abstracts are
-# built where they are missing or stale
+# built where they are missing or stale. The derivative's LEF pins against its pin map.
 .PHONY: lef-pins
+ifeq ($(VARIANT),s2)
+lef-pins: $(BUILD_DIR)/views/$(DESIGN_NAME).lef
+	python3 scripts/compare_lef_pins.py --map $(PIN_SCRIPT) $<
+else
 lef-pins:
 	$(MAKE) --no-print-directory GRADE=1g10 BUILD_DIR=build/giau_pacd build/giau_pacd/views/$(DESIGN_NAME).lef
 	$(MAKE) --no-print-directory GRADE=1g25 BUILD_DIR=build/giau_pacd-1g25 build/giau_pacd-1g25/views/$(DESIGN_NAME).lef
 	python3 scripts/compare_lef_pins.py build/giau_pacd/views/$(DESIGN_NAME).lef build/giau_pacd-1g25/views/$(DESIGN_NAME).lef
+endif
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD_DIR)/3_place.odb
@@ -289,7 +294,7 @@ python-packages:
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 TARGET_SCRIPTS = clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final scan-shift \
-    $(if $(filter 1g25,$(GRADE)),lef-pins)
+    $(if $(filter 1g25,$(GRADE)),lef-pins) $(if $(filter s2,$(VARIANT)),lef-pins slvt-cost)
 signoff: $(BUILD_DIR)/6_final.gds views python-packages
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFS) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \

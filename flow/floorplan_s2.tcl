@@ -138,8 +138,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.1f%% used with taps" [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
 
-# Pins
-source [file dirname [info script]]/pins_s2.tcl
+# Pins: ingress west beside the ingress SRAMs and egress east beside the traceback, both in bit order,
+# core_clk at the centre of the south edge and the rest in the south gap, each where the pin placer set
+# it for run 12e. The pin map holds them, so that a rebuild keeps them.
+source [file dirname [info script]]/pin_map_s2.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "floorplan: the pin map places no pin for [join $unplaced {, }]"
+}
 
 # Power grid
 source [file dirname [info script]]/pdn.tcl

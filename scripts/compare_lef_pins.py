@@ -4,6 +4,9 @@ The macro's name, class, size and origin, and each pin's direction, use, layers 
 equal; so must the set of metal layers under the obstructions (threshold implant layers follow the
 cells' threshold mix, which may differ between grades, and are left out). Each difference is printed, and any
 difference, a missing macro or a line that the reader does not know ends with exit 1.
+
+With --map, the abstract's signal pins are compared with a pin map of place_pin commands instead, such
+as giau_pacd_s2's: the same pins, each with one shape of the map's layer, centre and size.
 """
 
 import argparse
@@ -129,7 +132,69 @@ def compare(reference, other):
     return found
 
 
+def read_map(path):
+    """Return {pin: (layer, "RECT", (x0, y0, x1, y1))} of a pin map's place_pin commands."""
+    pins = {}
+    pattern = re.compile(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                         r"-pin_size \{(\S+) (\S+)\}( -placed_status)?$")
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = pattern.fullmatch(line)
+            if not match:
+                raise LefError(f"{path}:{number}: not a place_pin command of a pin map: {line}")
+            name, layer = match.group(1), match.group(2)
+            x, y, width, height = (float(value) for value in match.group(3, 4, 5, 6))
+            if name in pins:
+                raise LefError(f"{path}:{number}: pin {name} placed twice")
+            box = tuple(round(value, 4) for value in (x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+            pins[name] = (layer, "RECT", box)
+    return pins
+
+
+def compare_map(placed, macro):
+    """Return the differences between a pin map and the signal pins of a macro as lines."""
+    found = []
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(placed) | set(signals)):
+        if name not in signals:
+            found.append(f"pin {name}: missing from the abstract")
+        elif name not in placed:
+            found.append(f"pin {name}: not in the pin map")
+        elif signals[name]["shapes"] != [placed[name]]:
+            found.append(f"pin {name}: shapes differ, map {placed[name]}, abstract {signals[name]['shapes'][:3]}")
+    return found
+
+
+def main_map(map_path, lef_path):
+    """Compare an abstract with a pin map and return the exit status."""
+    try:
+        placed = read_map(map_path)
+        macro = read_macro(lef_path)
+    except (OSError, LefError, ValueError, IndexError) as error:
+        print(f"lef pins: FAIL, {error}")
+        return 1
+    if not placed:
+        print(f"lef pins: FAIL, {map_path} places no pins")
+        return 1
+    found = compare_map(placed, macro)
+    for line in found:
+        print(f"FAIL  {line}")
+    verdict = "FAIL" if found else "PASS"
+    print(f"lef pins: {verdict}, {len(placed)} pins of {map_path} compared with macro {macro['name']} of size "
+          f"{macro.get('size')}, {len(found)} differences ({lef_path})")
+    return 1 if found else 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--map":
+        parser = argparse.ArgumentParser(description=__doc__)
+        parser.add_argument("--map", required=True, help="pin map of place_pin commands")
+        parser.add_argument("abstract", help="LEF abstract to compare with it")
+        args = parser.parse_args()
+        return main_map(args.map, args.abstract)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="LEF abstract of the reference grade")
     parser.add_argument("other", help="LEF abstract of the grade to compare")

@@ -5,8 +5,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+MAP=""
+if [ "${1:-}" = --map ]; then
+  MAP=$2
+  shift 2
+fi
 LEF=${1:-build/giau_pacd/views/giau_pacd.lef}
-OUT=${OUT:-build/lef_pins_faults}
+OUT=${OUT:-build/lef_pins_faults${MAP:+_map}}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 if [ ! -f "$LEF" ]; then
@@ -21,7 +26,11 @@ failed=0
 # Run the comparison on a copy and check its exit and a line it must print
 expect() {
   local name=$1 want=$2 says=$3 copy=$OUT/$1.lef
-  python3 scripts/compare_lef_pins.py "$LEF" "$copy" > "$OUT/$name.log" 2>&1
+  if [ -n "$MAP" ]; then
+    python3 scripts/compare_lef_pins.py --map "${MAP_COPY:-$MAP}" "$copy" > "$OUT/$name.log" 2>&1
+  else
+    python3 scripts/compare_lef_pins.py "$LEF" "$copy" > "$OUT/$name.log" 2>&1
+  fi
   local status=$?
   if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -eq 1 ]; }; then
     if grep -qF -- "$says" "$OUT/$name.log"; then
@@ -49,6 +58,40 @@ EOF
 
 broken same 'text'
 expect same pass "0 differences"
+
+# Check an abstract against a pin map
+if [ -n "$MAP" ]; then
+  if [ ! -f "$MAP" ]; then
+    echo "lef pins faults: no pin map $MAP"
+    echo "lef pins faults: 0 passed, 1 failed"
+    exit 1
+  fi
+
+  # Move the first pin of the abstract along its edge
+  broken moved_pin 're.sub(r"(RECT\s+)([0-9.]+)( [0-9.]+ )([0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.432:.3f}" + m.group(3) + f"{float(m.group(4)) + 0.432:.3f}", text, count=1)'
+  expect moved_pin fail "shapes differ"
+
+  # Leave a pin out of the abstract
+  broken missing_pin 're.sub(r"  PIN s_axis_tdata\[0\]\n.*?  END s_axis_tdata\[0\]\n", "", text, count=1, flags=re.S)'
+  expect missing_pin fail "pin s_axis_tdata[0]: missing from the abstract"
+
+  # Move a pin in the map
+  MAP_COPY=$OUT/moved.map
+  sed 's/^\(place_pin -pin_name {core_clk} -layer M5 -location {\)[0-9.]*/\1100.008/' "$MAP" > "$MAP_COPY"
+  cp "$LEF" "$OUT/map_moved.lef"
+  expect map_moved fail "pin core_clk: shapes differ"
+
+  # Put a line in the map that is not a pin
+  MAP_COPY=$OUT/unknown.map
+  { cat "$MAP"; echo "set_io_pin_constraint -pin_names core_clk -region bottom:*"; } > "$MAP_COPY"
+  cp "$LEF" "$OUT/map_unknown.lef"
+  expect map_unknown fail "not a place_pin command"
+  unset MAP_COPY
+
+  echo "lef pins faults: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # The first pin's first shape moved 0.432 um along the edge
 broken moved_pin 're.sub(r"(RECT\s+)([0-9.]+)( [0-9.]+ )([0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.432:.3f}" + m.group(3) + f"{float(m.group(4)) + 0.432:.3f}", text, count=1)'
