@@ -5,27 +5,38 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# Hold each function and check step to 4 cores, so that the lanes beside an 8-thread flow stay near the
+# machine's 15. Only the flows' results depend on their thread count.
+LANE_CORES=4
 LOGS=build/ci
-mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
+RESULTS=$LOGS/results
+rm -rf "$RESULTS"
+mkdir -p "$RESULTS"
 
-# Run one step, log it, and count the result
+steps=()
+lanes=()
+declare -A commands=() needs=() lane_of=() lane_steps=() selected=() forced=() lane_of_pid=()
+
+# Define a step: step NAME NEEDS COMMAND..., with NEEDS a comma list or -
 step() {
-    local name=$1
+    local name=$1 need=$2
+    shift 2
+    steps+=("$name")
+    commands[$name]=$*
+    needs[$name]=${need//,/ }
+    [ "$need" != - ] || needs[$name]=
+}
+
+# Define a lane: lane NAME STEP...
+lane() {
+    local name=$1 each
     shift
-    local started=$SECONDS
-    echo "ci: $name"
-    if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci:   pass $name ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci:   FAIL $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
-        tail -n 15 "$LOGS/$name.log" | sed 's/^/ci:     /'
-    fi
+    lanes+=("$name")
+    lane_steps[$name]=$*
+    for each in "$@"; do
+        [ -z "${lane_of[$each]:-}" ] || { echo "ci: step $each is in lanes ${lane_of[$each]} and $name"; exit 2; }
+        lane_of[$each]=$name
+    done
 }
 
 # Check a signoff report: the verdict line must be PARTIAL, OPEN or PASS
@@ -35,16 +46,36 @@ verdict() {
 }
 
 signoff_function() {
-    signoff run signoff/giau_pacd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
-        | tee "$LOGS/signoff_function.out"
+    signoff run signoff/giau_pacd.toml -j "$LANE_CORES" --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_function | tee "$LOGS/signoff_function.out"
     verdict "$LOGS/signoff_function.out"
+}
+
+signoff_function_s2() {
+    signoff run signoff/giau_pacd_s2.toml -j "$LANE_CORES" --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_function_s2 | tee "$LOGS/signoff_function_s2.out"
+    verdict "$LOGS/signoff_function_s2.out"
 }
 
 # Constraints and taps of a grade's placed design: signoff_early GRADE BUILD_FOLDER
 signoff_early() {
-    signoff run signoff/giau_pacd.toml -D grade="$1" --early "$2/3_place.def" --out "build/signoff/ci_early_$1" \
-        | tee "$LOGS/signoff_early_$1.out"
+    signoff run signoff/giau_pacd.toml -j "$LANE_CORES" -D grade="$1" --early "$2/3_place.def" \
+        --out "build/signoff/ci_early_$1" | tee "$LOGS/signoff_early_$1.out"
     verdict "$LOGS/signoff_early_$1.out"
+}
+
+signoff_early_s2() {
+    signoff run signoff/giau_pacd_s2.toml -j "$LANE_CORES" --early build/giau_pacd_s2/3_place.def \
+        --out build/signoff/ci_early_s2 | tee "$LOGS/signoff_early_s2.out"
+    verdict "$LOGS/signoff_early_s2.out"
+}
+
+# The derivative's pins must still follow its data flow, and the map written from the rebuilt
+# floorplan must equal the committed one below its header
+pin_map_s2() {
+    python3 scripts/write_pin_map.py build/giau_pacd_s2/2_floorplan.def "$LOGS/pin_map_s2.tcl" \
+        --design giau_pacd_s2 --data-flow --source "the CI floorplan" || return 1
+    diff <(tail -n +3 flow/pin_map_s2.tcl) <(tail -n +3 "$LOGS/pin_map_s2.tcl")
 }
 
 # The rank compare's proof must fail on each broken copy, with a counterexample and not for want of
@@ -69,62 +100,270 @@ pair_order_faults() {
 }
 
 # Functional checks
-step model python3 -m pytest -q tests/test_model.py
-step rank_proof bash tests/prove_top_of_difference.sh
-step rank_proof_faults proof_faults
-step pair_order_proof bash tests/prove_pair_order.sh
-step pair_order_faults pair_order_faults
-step units_core_a bash tests/unit/run_core_a.sh
-step units_core_b bash tests/unit/run_core_b.sh
-step units_periph bash tests/unit/run_periph.sh
-step bench_other_size bash tests/run_bench.sh --other-size
-step four_state bash tests/four_state.sh
-step signoff_function signoff_function
+step model - python3 -m pytest -q tests/test_model.py
+step rank_proof - bash tests/prove_top_of_difference.sh
+step rank_proof_faults - proof_faults
+step pair_order_proof - bash tests/prove_pair_order.sh
+step pair_order_faults - pair_order_faults
+step units_core_a - bash tests/unit/run_core_a.sh
+step units_core_b - bash tests/unit/run_core_b.sh
+step units_periph - bash tests/unit/run_periph.sh
+step bench_other_size - THREADS=$LANE_CORES bash tests/run_bench.sh --other-size
+step four_state - bash tests/four_state.sh
+step routed_cases - bash tests/check_routed_cases.sh
+step signoff_function - signoff_function
 
 # Flow at full size through detailed routing, 1g10 grade (the default)
-step flow make finish THREADS="$THREADS"
-step routed_cases bash tests/check_routed_cases.sh
-step routed python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt build/giau_pacd/5_route.log signoff/pending giau_pacd
-step signoff_early signoff_early 1g10 build/giau_pacd
-step floorplan make check-floorplan
-step floorplan_faults bash tests/check_floorplan_faults.sh
-step scan_shift make scan-shift SCAN_DEF=build/giau_pacd/6_final.def
-step scan_shift_faults bash tests/scan_shift_faults.sh
-step equivalence make equiv THREADS="$THREADS"
-step equivalence_final make equiv-final THREADS="$THREADS"
-step views make check-views
+step flow - make finish THREADS="$THREADS"
+step routed flow python3 scripts/check_routed.py build/giau_pacd/reports/6_final.summary.rpt \
+    build/giau_pacd/5_route.log signoff/pending giau_pacd
+step signoff_early flow signoff_early 1g10 build/giau_pacd
+step floorplan flow make check-floorplan
+step floorplan_faults flow bash tests/check_floorplan_faults.sh
+step scan_shift flow make scan-shift SCAN_DEF=build/giau_pacd/6_final.def
+step scan_shift_faults flow bash tests/scan_shift_faults.sh
+step equivalence flow make equiv THREADS="$LANE_CORES"
+step equivalence_final flow make equiv-final THREADS="$LANE_CORES"
+step views flow make check-views THREADS="$LANE_CORES"
+step lef_pins_faults views bash tests/lef_pins_faults.sh build/giau_pacd/views/giau_pacd.lef
 
-# The 1g25 grade: flow, routed figures, constraints, equivalence, views, and its pins against the 1g10 grade's
-step flow_1g25 make finish GRADE=1g25 THREADS="$THREADS"
-step routed_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25/reports/6_final.summary.rpt build/giau_pacd-1g25/5_route.log signoff/pending giau_pacd-1g25
-step signoff_early_1g25 signoff_early 1g25 build/giau_pacd-1g25
-step equivalence_final_1g25 make equiv-final GRADE=1g25 THREADS="$THREADS"
-step views_1g25 make check-views GRADE=1g25
-step lef_pins make lef-pins
-step lef_pins_faults bash tests/lef_pins_faults.sh build/giau_pacd/views/giau_pacd.lef
+# The 1g25 grade, and its pins against the 1g10 grade's
+step flow_1g25 - make finish GRADE=1g25 THREADS="$THREADS"
+step routed_1g25 flow_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25/reports/6_final.summary.rpt \
+    build/giau_pacd-1g25/5_route.log signoff/pending giau_pacd-1g25
+step signoff_early_1g25 flow_1g25 signoff_early 1g25 build/giau_pacd-1g25
+step equivalence_final_1g25 flow_1g25 make equiv-final GRADE=1g25 THREADS="$LANE_CORES"
+step views_1g25 flow_1g25 make check-views GRADE=1g25 THREADS="$LANE_CORES"
+step lef_pins views,views_1g25 make lef-pins
 
-# The derivative giau_pacd_s2: generated sources, bench, coverage and mutants at its size, flow through
-# detailed routing, routed figures, constraints, floorplan and equivalence
-signoff_function_s2() {
-    signoff run signoff/giau_pacd_s2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_s2 \
-        | tee "$LOGS/signoff_function_s2.out"
-    verdict "$LOGS/signoff_function_s2.out"
+# The derivative giau_pacd_s2
+step variant_sources - python3 scripts/write_variant.py --check
+step signoff_function_s2 - signoff_function_s2
+step flow_s2 - make finish VARIANT=s2 THREADS="$THREADS"
+step routed_s2 flow_s2 python3 scripts/check_routed.py build/giau_pacd_s2/reports/6_final.summary.rpt \
+    build/giau_pacd_s2/5_route.log signoff/pending giau_pacd_s2
+step signoff_early_s2 flow_s2 signoff_early_s2
+step floorplan_s2 flow_s2 make check-floorplan VARIANT=s2
+step pin_map_s2 flow_s2 pin_map_s2
+step pin_map_faults flow_s2 bash tests/pin_map_faults.sh build/giau_pacd_s2/2_floorplan.def
+step equivalence_final_s2 flow_s2 make equiv-final VARIANT=s2 THREADS="$LANE_CORES"
+step views_s2 flow_s2 make check-views VARIANT=s2 THREADS="$LANE_CORES"
+step lef_pins_s2 views_s2 make lef-pins VARIANT=s2
+step lef_pins_faults_s2 views_s2 OUT=build/lef_pins_faults_s2 bash tests/lef_pins_faults.sh \
+    --map flow/pin_map_s2.tcl build/giau_pacd_s2/views/giau_pacd_s2.lef
+
+# Lanes, with the serial run's step times
+# Function steps: three lanes of about 660 s, the wide signoff runs after the flows
+lane function_a units_core_a units_periph
+lane function_b bench_other_size signoff_function
+lane function_c model rank_proof rank_proof_faults four_state routed_cases variant_sources \
+    pair_order_proof pair_order_faults units_core_b signoff_function_s2
+
+# Flows, one at a time, 433 s
+lane flows flow flow_1g25 flow_s2
+
+# Checks: 1g10 then early_s2, to about 670 s; 1g25 then the derivative's rest, to about 600 s
+lane checks_a routed equivalence equivalence_final views lef_pins_faults floorplan floorplan_faults \
+    scan_shift scan_shift_faults signoff_early signoff_early_s2
+lane checks_b routed_1g25 equivalence_final_1g25 views_1g25 lef_pins signoff_early_1g25 \
+    routed_s2 floorplan_s2 pin_map_s2 pin_map_faults equivalence_final_s2 views_s2 lef_pins_s2 lef_pins_faults_s2
+
+# Check the plan's names
+for name in "${steps[@]}"; do
+    [ -n "${lane_of[$name]:-}" ] || { echo "ci: step $name is in no lane"; exit 2; }
+    for need in ${needs[$name]}; do
+        [ -n "${commands[$need]+set}" ] || { echo "ci: step $name needs $need, which is no step"; exit 2; }
+    done
+done
+for each in "${lanes[@]}"; do
+    for name in ${lane_steps[$each]}; do
+        [ -n "${commands[$name]+set}" ] || { echo "ci: lane $each holds $name, which is no step"; exit 2; }
+    done
+done
+
+# Take the subset and the forced failures
+for name in "${steps[@]}"; do
+    [ -n "${CI_ONLY:-}" ] || selected[$name]=1
+done
+for name in ${CI_ONLY:+${CI_ONLY//,/ }}; do
+    [ -n "${commands[$name]+set}" ] || { echo "ci: CI_ONLY names $name, which is no step"; exit 2; }
+    selected[$name]=1
+done
+for name in ${CI_FAIL_STEP:+${CI_FAIL_STEP//,/ }}; do
+    [ -n "${selected[$name]:-}" ] || { echo "ci: CI_FAIL_STEP names $name, which is no step of this run"; exit 2; }
+    forced[$name]=1
+done
+
+# List a lane's steps of this run in queue
+queued() {
+    local name
+    queue=()
+    for name in ${lane_steps[$1]}; do
+        [ -z "${selected[$name]:-}" ] || queue+=("$name")
+    done
 }
 
-signoff_early_s2() {
-    signoff run signoff/giau_pacd_s2.toml --early build/giau_pacd_s2/3_place.def --out build/signoff/ci_early_s2 \
-        | tee "$LOGS/signoff_early_s2.out"
-    verdict "$LOGS/signoff_early_s2.out"
+# Refuse a plan in which a lane would wait for a step queued behind it
+# A need outside CI_ONLY counts as met, so that a subset runs on the build folder as it stands.
+check_order() {
+    local -A done=() next=()
+    local moved=1 each name need queue
+    while [ $moved -eq 1 ]; do
+        moved=0
+        for each in "${lanes[@]}"; do
+            queued "$each"
+            while [ "${next[$each]:-0}" -lt ${#queue[@]} ]; do
+                name=${queue[${next[$each]:-0}]}
+                for need in ${needs[$name]}; do
+                    [ -z "${selected[$need]:-}" ] || [ -n "${done[$need]:-}" ] || break 2
+                done
+                done[$name]=1
+                next[$each]=$((${next[$each]:-0} + 1))
+                moved=1
+            done
+        done
+    done
+    for each in "${lanes[@]}"; do
+        for name in ${lane_steps[$each]}; do
+            if [ -n "${selected[$name]:-}" ] && [ -z "${done[$name]:-}" ]; then
+                echo "ci: lane $each would wait for ever at $name, which needs ${needs[$name]}"
+                return 1
+            fi
+        done
+    done
+}
+check_order || exit 2
+
+# Print whole lines under a lock, so that lanes don't interleave
+say() {
+    { flock 9; printf '%s\n' "$@"; } 9>> "$LOGS/console.lock"
 }
 
-step variant_sources python3 scripts/write_variant.py --check
-step signoff_function_s2 signoff_function_s2
-step flow_s2 make finish VARIANT=s2 THREADS="$THREADS"
-step routed_s2 python3 scripts/check_routed.py build/giau_pacd_s2/reports/6_final.summary.rpt build/giau_pacd_s2/5_route.log signoff/pending giau_pacd_s2
-step signoff_early_s2 signoff_early_s2
-step floorplan_s2 make check-floorplan VARIANT=s2
-step equivalence_final_s2 make equiv-final VARIANT=s2 THREADS="$THREADS"
+# Record a step's result and print it: finish NAME pass|fail SECONDS [REASON]
+finish() {
+    local name=$1 status=$2 seconds=$3 reason=${4:-} lines
+    echo "$status $seconds" > "$RESULTS/$name.part" && mv "$RESULTS/$name.part" "$RESULTS/$name"
+    if [ "$status" = pass ]; then
+        say "ci:   pass $name ($seconds s)"
+    elif [ -n "$reason" ]; then
+        say "ci:   FAIL $name ($seconds s), $reason"
+    else
+        mapfile -t lines < <(tail -n 15 "$LOGS/$name.log" | sed 's/^/ci:     /')
+        say "ci:   FAIL $name ($seconds s), last lines of $LOGS/$name.log:" "${lines[@]}"
+    fi
+}
 
+# Run one step once its needs have results
+# Poll only while CI itself runs, so that a lane left behind by a killed run ends.
+run_step() {
+    local name=$1 need status unmet=() started run
+    for need in ${needs[$name]}; do
+        [ -n "${selected[$need]:-}" ] || continue
+        until [ -f "$RESULTS/$need" ]; do
+            kill -0 $$ 2> /dev/null || exit 1
+            sleep 2
+        done
+        read -r status _ < "$RESULTS/$need"
+        [ "$status" = pass ] || unmet+=("$need")
+    done
+    if [ ${#unmet[@]} -gt 0 ]; then
+        echo "not run, because ${unmet[*]} failed" > "$LOGS/$name.log"
+        finish "$name" fail 0 "not run, because ${unmet[*]} failed"
+        return
+    fi
+    run=${commands[$name]}
+    [ -z "${forced[$name]:-}" ] || run="echo 'failed on purpose by CI_FAIL_STEP'; false"
+    say "ci: $name"
+    started=$SECONDS
+    if eval "$run" > "$LOGS/$name.log" 2>&1; then
+        finish "$name" pass $((SECONDS - started))
+    else
+        finish "$name" fail $((SECONDS - started))
+    fi
+}
+
+# Run a lane's steps in order
+run_lane() {
+    local name queue
+    queued "$1"
+    for name in "${queue[@]}"; do
+        run_step "$name"
+    done
+}
+
+# Stop every lane with all that it runs
+stop_lanes() {
+    local pid tree=()
+    say "ci: stopped, ending the lanes"
+    for pid in "${!lane_of_pid[@]}"; do
+        tree+=("$pid")
+        descendants "$pid"
+    done
+    kill -TERM "${tree[@]}" 2> /dev/null
+}
+
+# Add a process's descendants to tree
+descendants() {
+    local child
+    for child in $(pgrep -P "$1"); do
+        tree+=("$child")
+        descendants "$child"
+    done
+}
+
+trap stop_lanes INT TERM HUP
+
+# Start the lanes
+count=0
+for name in "${steps[@]}"; do
+    [ -z "${selected[$name]:-}" ] || count=$((count + 1))
+done
+echo "ci: $count of ${#steps[@]} steps, logs in $LOGS"
+[ -z "${CI_ONLY:-}" ] || echo "ci: CI_ONLY=$CI_ONLY"
+[ -z "${CI_FAIL_STEP:-}" ] || echo "ci: CI_FAIL_STEP=$CI_FAIL_STEP, failing on purpose"
+started=$SECONDS
+for each in "${lanes[@]}"; do
+    queued "$each"
+    [ ${#queue[@]} -gt 0 ] || continue
+    echo "ci: lane $each: ${queue[*]}"
+    run_lane "$each" < /dev/null &
+    lane_of_pid[$!]=$each
+done
+
+# Give each step of an ended lane a result
+# A lane that crashed or was killed leaves steps without one, and each of them fails.
+while [ ${#lane_of_pid[@]} -gt 0 ]; do
+    unset ended
+    wait -n -p ended "${!lane_of_pid[@]}"
+    status=$?
+    [ -n "${ended:-}" ] || continue
+    each=${lane_of_pid[$ended]}
+    unset "lane_of_pid[$ended]"
+    [ $status -eq 0 ] || say "ci: lane $each ended with exit $status"
+    for name in ${lane_steps[$each]}; do
+        if [ -n "${selected[$name]:-}" ] && [ ! -f "$RESULTS/$name" ]; then
+            finish "$name" fail 0 "no result, lane $each ended before the step did"
+        fi
+    done
+done
+
+# Count the results
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    [ -n "${selected[$name]:-}" ] || continue
+    status=
+    [ ! -f "$RESULTS/$name" ] || read -r status _ < "$RESULTS/$name"
+    if [ "$status" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
+
+echo "ci: lanes ended after $((SECONDS - started)) s"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
