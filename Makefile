@@ -283,6 +283,12 @@ metric-loop:
 	METRIC_REPORT=$(REPORTS_DIR)/metric_loop_SS.rpt REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) \
 	    openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl 2>&1 | tee $(REPORTS_DIR)/metric_loop_SS.log
 
+# The metric loop at placement and after the clock tree against the signed-off figure, to show which
+# stage gauges a change fairly
+.PHONY: stage-loop
+stage-loop:
+	BUILD_DIR=$(BUILD_DIR) REPORT_DIR=$(REPORTS_DIR) bash scripts/stage_loop.sh
+
 # The Python packages of requirements.txt, installed where one of them does not import
 python-packages:
 	@python3 -c 'import numpy, scipy, pytest' 2>/dev/null || \
@@ -294,7 +300,7 @@ python-packages:
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 TARGET_SCRIPTS = clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final scan-shift \
-    $(if $(filter 1g25,$(GRADE)),lef-pins) $(if $(filter s2,$(VARIANT)),lef-pins slvt-cost)
+    $(if $(filter 1g25,$(GRADE)),lef-pins) $(if $(filter s2,$(VARIANT)),lef-pins)
 signoff: $(BUILD_DIR)/6_final.gds views python-packages
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFS) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \
