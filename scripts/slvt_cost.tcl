@@ -20,13 +20,55 @@ proc leakage_mw {} {
     return [expr {$leakage * 1000.0}]
 }
 
-# Return {leakage_mw setup_ps hold_ps} of the design as it stands
+# Return the clock network's power in mW, from the Clock row of the power report
+proc clock_power_mw {} {
+    with_output_to_variable text {report_power -digits 6}
+    if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+        error "slvt cost: no Clock row in the power report"
+    }
+    return [expr {$total * 1000.0}]
+}
+
+# Return the summed power in mW of some cells, from the power report of those instances. The report
+# goes through a file, because the instance report bypasses with_output_to_variable.
+proc cells_power_mw {cells} {
+    set listing [file tempfile listing_file]
+    close $listing
+    report_power -instances $cells -digits 6 > $listing_file
+    set listing [open $listing_file]
+    set text [read $listing]
+    close $listing
+    file delete $listing_file
+    set sum 0.0
+    set rows 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+(\S+)\s*$} $line -> internal switching leakage total name]} {
+            set sum [expr {$sum + $total}]
+            incr rows
+        }
+    }
+    if {$rows != [llength $cells]} {
+        error "slvt cost: the power report holds $rows rows for [llength $cells] cells"
+    }
+    return [expr {$sum * 1000.0}]
+}
+
+# Return {leakage_mw setup_ps hold_ps clock_mw} of the design as it stands
 proc measure {} {
-    return [list [leakage_mw] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    return [list [leakage_mw] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [clock_power_mw]]
 }
 
 set lines [list "SLVT cost at $corner" "" [format "%-12s %s" design $def_file] [format "%-12s %s" parasitics $parasitics]]
 set built [measure]
+set slvt_cells {}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        lappend slvt_cells $cell
+    }
+}
+set slvt_power [expr {[llength $slvt_cells] > 0 ? [cells_power_mw $slvt_cells] : 0.0}]
 
 # Swap each SLVT cell for the LVT cell of the same name and size
 set swapped 0
@@ -51,13 +93,17 @@ set without [measure]
 
 lappend lines [format "%-12s %d of %d cells (%.1f%%)" "SLVT cells" $swapped $total [expr {100.0 * $swapped / max(1, $total)}]] ""
 lappend lines [format "%-34s %12s %12s %12s" "" "as built" "SLVT as LVT" "SLVT's part"]
-foreach {label index unit} {"leakage, mW" 0 mW "worst setup slack, ps" 1 ps "worst hold slack, ps" 2 ps} {
+foreach {label index unit} {"leakage, mW" 0 mW "worst setup slack, ps" 1 ps "worst hold slack, ps" 2 ps "clock network power, mW" 3 mW} {
     set with [lindex $built $index]
     set plain [lindex $without $index]
     lappend lines [format "%-34s %12.4f %12.4f %+12.4f" $label $with $plain [expr {$with - $plain}]]
 }
+set clock_built [lindex $built 3]
+lappend lines "" [format "%-34s %12.4f mW, %.1f%% of the clock network's %.4f mW" "SLVT cells' own power" \
+    $slvt_power [expr {$clock_built > 0 ? 100.0 * $slvt_power / $clock_built : 0.0}] $clock_built]
 lappend lines "" "The leakage is Liberty's at this corner, whatever the activity; the slacks are the worst of" \
-    "every path group in the functional mode, with the parasitics above."
+    "every path group in the functional mode, with the parasitics above. The clock network's power and" \
+    "the SLVT cells' own power are at the clocks' own rates and the default activity of other nets."
 
 set report [open $report_file w]
 puts $report [join $lines \n]
