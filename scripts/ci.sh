@@ -99,12 +99,26 @@ pair_order_faults() {
     done
 }
 
+# The skid slot proof must fail on each broken copy with a counterexample, not for want of an answer
+skid_slot_faults() {
+    local fault output
+    for fault in early count; do
+        output=$(bash tests/prove_skid_slot.sh --fault "$fault")
+        echo "$output"
+        echo "$output" | grep -q '^\[proof\] counterexample from' || return 1
+        echo "$output" | grep -q '^\[proof\] UNDECIDED' && return 1
+    done
+    return 0
+}
+
 # Functional checks
 step model - python3 -m pytest -q tests/test_model.py
 step rank_proof - bash tests/prove_top_of_difference.sh
 step rank_proof_faults - proof_faults
 step pair_order_proof - bash tests/prove_pair_order.sh
 step pair_order_faults - pair_order_faults
+step skid_slot_proof - bash tests/prove_skid_slot.sh
+step skid_slot_faults - skid_slot_faults
 step units_core_a - bash tests/unit/run_core_a.sh
 step units_core_b - bash tests/unit/run_core_b.sh
 step units_periph - bash tests/unit/run_periph.sh
@@ -155,7 +169,7 @@ step lef_pins_faults_s2 views_s2 OUT=build/lef_pins_faults_s2 bash tests/lef_pin
 # Lanes, with the serial run's step times
 # Function steps: three lanes of about 660 s, the wide signoff runs after the flows
 lane function_a units_core_a units_periph
-lane function_b bench_other_size signoff_function
+lane function_b skid_slot_proof skid_slot_faults bench_other_size signoff_function
 lane function_c model rank_proof rank_proof_faults four_state routed_cases variant_sources \
     pair_order_proof pair_order_faults units_core_b signoff_function_s2
 

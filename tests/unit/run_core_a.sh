@@ -122,6 +122,7 @@ write_mutant trellis_prefix_span4
 write_mutant trellis_words_carry
 write_mutant leaf_select_rotated
 write_mutant trellis_odd_over_even_stuck
+write_mutant trellis_pair_carry_bit5
 
 for surv in 1 2; do
   if build_bench trellis "$surv" tb_pacd_trellis rtl/pacd_pkg.sv rtl/pacd_trellis.sv \
@@ -139,8 +140,8 @@ for surv in 1 2; do
     run_mutant trellis "$surv" scan_not_reset
   fi
   # The result scan's odd-over-even mutant runs at SURV=1 alone. At SURV=2 the pair of the scan is the
-  # two slots of one state, and slot 1 is never valid without slot 0 nor ahead of it, so by a reading
-  # of the RTL (not a proof) the mutant is equivalent there, and the SURV=2 bench passed on it once.
+  # two slots of one state, and slot 1 is never valid without slot 0 nor ahead of it, so the mutant is
+  # equivalent there, as tests/prove_pair_order.sh proves.
   if [ "$surv" = 1 ] && [ -f "$build/rtl_trellis_odd_over_even_stuck/pacd_trellis.sv" ] &&
      build_bench trellis_odd_over_even_stuck 1 tb_pacd_trellis rtl/pacd_pkg.sv \
        "$build/rtl_trellis_odd_over_even_stuck/pacd_trellis.sv" tests/unit/trellis/tb_pacd_trellis.sv; then
@@ -156,7 +157,7 @@ for surv in 1 2; do
 
   # The select, prefix and carry-word mutants sit in the compare of two survivors, which only SURV=2 builds
   if [ "$surv" = 2 ]; then
-    for mutant in trellis_select_slot1_first trellis_prefix_span4 trellis_words_carry; do
+    for mutant in trellis_select_slot1_first trellis_prefix_span4 trellis_words_carry trellis_pair_carry_bit5; do
       if [ -f "$build/rtl_$mutant/pacd_trellis.sv" ] &&
          build_bench "$mutant" 2 tb_pacd_trellis rtl/pacd_pkg.sv "$build/rtl_$mutant/pacd_trellis.sv" \
            tests/unit/trellis/tb_pacd_trellis.sv; then
@@ -188,6 +189,14 @@ if [ -f "$build/rtl_leaf_select_rotated/pacd_leaf.sv" ] &&
      "$build/rtl_leaf_select_rotated/pacd_leaf.sv" "$build/rtl_leaf_select_rotated/pacd_leaf_array.sv" \
      tests/unit/leaf/tb_pacd_leaf_array.sv; then
   run_mutant leaf 2 leaf_select_rotated
+fi
+
+# Check the root tie mutant at SURV=2 as well, because the derivative's draw of seed 3 left it alive in path 14
+if [ -f "$build/rtl_leaf_f4_root_tie/pacd_leaf.sv" ] &&
+   build_bench leaf_f4_root_tie 2 tb_pacd_leaf_array rtl/pacd_pkg.sv rtl/pacd_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv \
+     "$build/rtl_leaf_f4_root_tie/pacd_leaf.sv" "$build/rtl_leaf_f4_root_tie/pacd_leaf_array.sv" \
+     tests/unit/leaf/tb_pacd_leaf_array.sv; then
+  run_mutant leaf 2 leaf_f4_root_tie
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -162,18 +162,21 @@ else
   report "writing the RTL mutant $mutant" 1
 fi
 
-# Check the sequencer mutant at SURV=1, where the control bench builds in about 10 s
+# Check the sequencer mutant at both sizes, since the derivative's draw of seed 3 left it alive at SURV=2
+# The control bench builds in about 10 s.
 mutant=control_bit_index_11
 rm -rf "$build/rtl_$mutant"
 if python3 "$root/tests/cases/mutants/write_mutant.py" "$mutant" "$build/rtl_$mutant" > "$build/write_$mutant.log" 2>&1; then
-  echo "build tb_pacd_control SURV=1 on the RTL mutant $mutant"
-  verilator --binary --timing -j $jobs -Wall -Wno-fatal -GSURV=1 --top-module tb_pacd_control \
-    -Mdir "$build/${mutant}_1" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    "${sources_tree[@]}" "$build/rtl_$mutant/pacd_control.sv" "$root/rtl/pacd_channel.sv" \
-    "$root/tests/unit/control/tb_pacd_control.sv" > "$build/${mutant}_1.build.log" 2>&1
-  report "build tb_pacd_control SURV=1 on the RTL mutant $mutant" $?
-  run_mutant "$mutant" tb_pacd_control 1 1
-  run_mutant "$mutant" tb_pacd_control 1 7
+  for surv in 1 2; do
+    echo "build tb_pacd_control SURV=$surv on the RTL mutant $mutant"
+    verilator --binary --timing -j $jobs -Wall -Wno-fatal -GSURV=$surv --top-module tb_pacd_control \
+      -Mdir "$build/${mutant}_$surv" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      "${sources_tree[@]}" "$build/rtl_$mutant/pacd_control.sv" "$root/rtl/pacd_channel.sv" \
+      "$root/tests/unit/control/tb_pacd_control.sv" > "$build/${mutant}_$surv.build.log" 2>&1
+    report "build tb_pacd_control SURV=$surv on the RTL mutant $mutant" $?
+    run_mutant "$mutant" tb_pacd_control $surv 1
+    run_mutant "$mutant" tb_pacd_control $surv 7
+  done
 else
   cat "$build/write_$mutant.log"
   report "writing the RTL mutant $mutant" 1

@@ -180,7 +180,8 @@ for surv in 1 2; do
   fi
 done
 
-# Check the top-level mutant at SURV=1, the released size, because each top build takes about 30 s
+# Check the top-level mutant at both sizes, because the derivative's draw of seed 3 left it alive in
+# giau_pacd_s2, which is giau_pacd with SURV fixed at 2. Each top build takes about 30 s.
 report "top-level ports and resets bench on the RTL mutant decoder_gated_in_reset"
 mutant=decoder_gated_in_reset
 if write_mutant $mutant; then
@@ -188,10 +189,14 @@ if write_mutant $mutant; then
   if ! grep -q "rtl_$mutant/giau_pacd.sv" "$build/rtl_$mutant/files.f"; then
     report "file list of the RTL mutant $mutant FAILED, rtl/giau_pacd.sv is not in $rtl/files.f"
     failures=$((failures + 1))
-  elif compile ${mutant}1 tb_top_ports -GSURV=1 -f "$build/rtl_$mutant/files.f" $models/fakeram7_64x28.sv \
-      $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
-    run_mutant ${mutant}1 1
-    run_mutant ${mutant}1 2
+  else
+    for surv in 1 2; do
+      if compile $mutant$surv tb_top_ports -GSURV=$surv -f "$build/rtl_$mutant/files.f" $models/fakeram7_64x28.sv \
+          $models/fakeram7_64x256.sv $models/fakeram_256x64.sv $models/ICGx2_ASAP7_75t_R.sv "$bench/tb_top_ports.sv"; then
+        run_mutant $mutant$surv 1
+        run_mutant $mutant$surv 2
+      fi
+    done
   fi
 fi
 

@@ -215,6 +215,22 @@ TRELLIS_ODD_OVER_EVEN_STUCK = {
     ],
 }
 
+# The pair compare of candidates 1 and 3 in state 15 drops bit 5 of ~mi from its first carry word, so
+# that the difference is 64 short whenever bit 5 of path 31's metric is 1 and that of path 29 is 0
+# (sign-off's survivor 22 of the two-survivor draw of seed 3)
+TRELLIS_PAIR_CARRY_BIT5 = {
+    "pacd_trellis.sv": [
+        ("                                                   input logic [4:0] pj, input logic [4:0] pi);\n",
+         "                                                   input logic [4:0] pj, input logic [4:0] pi,\n"
+         "                                                   input logic mutant);\n"),
+        ("    carry1 = {(a[8:0] & b[8:0]) | ",
+         "    carry1 = {(a[8:0] & b[8:0] & ~{3'd0, mutant, 5'd0}) | "),
+        ("difference_words(parent_metric[j], parent_metric[i], penalty[j], penalty[i]);",
+         "difference_words(parent_metric[j], parent_metric[i], penalty[j], penalty[i],\n"
+         "                                           n == 15 && i == 1 && j == 3);"),
+    ],
+}
+
 MUTANTS = {
     "leaf_g_saturation": LEAF_G_SATURATION,
     "leaf_g_difference": LEAF_G_DIFFERENCE,
@@ -237,6 +253,7 @@ MUTANTS = {
     "trellis_words_carry": TRELLIS_WORDS_CARRY,
     "leaf_select_rotated": LEAF_SELECT_ROTATED,
     "trellis_odd_over_even_stuck": TRELLIS_ODD_OVER_EVEN_STUCK,
+    "trellis_pair_carry_bit5": TRELLIS_PAIR_CARRY_BIT5,
 }
 
 
