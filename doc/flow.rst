@@ -1,0 +1,83 @@
+Giau-PACD layout flow
+=====================
+
+The flow takes the RTL of one macro through synthesis, floorplan, placement,
+clock tree, routing and fill to the GDS and the hand-off views. Every stage is
+a make target that reads the database of the stage before it and saves its
+own, so you restart from the stage whose inputs changed. A stage is redone when
+the content of its inputs changes (its scripts, the database before it, the
+constraints and the grade's settings), not their dates. ``GRADE=1g25`` and
+``VARIANT=s2`` select the other macros, each in a build folder of its own.
+
+Stages
+------
+
+==============  ========================  ============================================
+Stage           Database                  What it does
+==============  ========================  ============================================
+synthesis       ``1_synth.v``             the netlist at the grade's period
+floorplan       ``2_floorplan.odb``       outline, macros, taps, pins from the pin
+                                          map, power grid, scan flops swapped in
+placement       ``3_place.odb``           placement for the scan order, 32 chains
+                                          stitched, port buffers, timing-driven
+                                          placement, design-rule repair
+clock tree      ``4_cts.odb``             both trees, SRAM clock gates hooked into the
+                                          core tree, setup and hold repair at SS and
+                                          FF with propagated clocks
+global route    ``5_global_route.odb``    global routes without overflow, repair on
+                                          their parasitics
+route           ``5_route.odb``           global routing and its repair again, then
+                                          detailed routing at 8 threads
+finish          ``6_final.odb``           fill, the routing check with fillers in,
+                                          final DEF, netlist and GDS
+==============  ========================  ============================================
+
+Every stage writes ``reports/STAGE.summary.rpt`` in the build folder: the
+worst setup and hold at both corners, the failing setup ends sorted into
+classes (the metric loop's state, valid, metric and pointer ends, the leaf
+datapath, control fan-out, SRAM, port and crossing paths), the clock insertion
+and skew, and the cell count with its SLVT share.
+
+Judging a change
+----------------
+
+Judge a change to the floorplan, placement or clock tree on the clock tree
+stage (``make cts``), not on placement. Placement repairs design rules only.
+It builds fan-out trees for the survivor selects that the repair after the
+clock tree takes apart and builds again for timing, so the placement
+figures of the metric loop read far worse than what is signed off. The clock tree stage runs the same setup and hold repair as the
+later stages, with the tree built, and its loop figure lies within a few
+picoseconds of the signed-off one on every macro. Judge a change to routing
+on the global route stage (``make global-route``), and start detailed routing
+only with no overflow and setup nearly met there.
+
+``make stage-loop`` measures the metric loop at SS at placement and after the
+clock tree, with parasitics estimated from the placement, and sets them
+against the loop of the last sign-off run on extracted parasitics. On the
+three macros, on the layouts of release 1.2 (runs 13e to 13g):
+
+==============  ==========  =============  ===========  ==================
+Macro           Placement   Clock tree     Signed off   Clock tree error
+==============  ==========  =============  ===========  ==================
+giau_pacd 1g10  +79.3 ps    +65.5 ps       +59.2 ps     +6.3 ps (0.7%)
+giau_pacd 1g25  -12.0 ps    +47.2 ps       +37.0 ps     +10.2 ps (1.3%)
+giau_pacd_s2    -78.0 ps    +32.0 ps       +28.3 ps     +3.7 ps (0.4%)
+==============  ==========  =============  ===========  ==================
+
+The error is the clock tree stage's reading less the signed-off one, with its
+share of the period. Placement misreads the loop by 20 ps on the 1g10 grade,
+49 ps on the 1g25 grade and 106 ps (11.7% of the period) on the derivative,
+whose select trees are the widest. The clock tree stage reads a few
+picoseconds optimistic, because routing and extraction add what the placement
+estimate leaves out, so keep about 10 ps of loop slack there.
+
+The flow's summary of the worst setup at SS gives the same picture: on the
+derivative -78.6 ps at placement, +28.9 ps after the clock tree and +24.2 ps
+signed off (run 12e).
+
+Thread count
+------------
+
+Detailed routing and global placement give results that depend on the thread
+count. Every run that builds a released layout uses ``THREADS=8``, and CI
+builds its layouts at 8 threads as well.
