@@ -7,8 +7,11 @@ banks, two ``fakeram_256x64`` decision SRAMs and two ``fakeram7_64x28``
 ingress buffers). The decoder runs on ``core_clk`` at 1.1 GHz in speed grade
 ``1g10`` or at 1.25 GHz in grade ``1g25`` (see `Speed grades`_), and the
 slave on ``fab_clk`` at 400 MHz; the two clocks are asynchronous to each
-other. Except in `Speed grades`_, the figures of this guide are the 1g10
-grade's.
+other. A derivative with two survivors a state, ``giau_pacd_s2``, has the
+same ports, clocks and constraints on a larger outline with pins of its own
+(see `Two-survivor derivative`_). Except in `Speed grades`_ and
+`Two-survivor derivative`_, the figures of this guide are those of
+``giau_pacd``'s 1g10 grade.
 The routed block holds |cell_count| cells. Its signals are routed on M2 to
 M7, while M8 and M9 carry only the supply mesh, whose straps are the VDD and
 VSS pins. The ports and registers are described in :doc:`interface`, and
@@ -357,6 +360,226 @@ model writer gives the AO and OA cells longer maximum and shorter minimum
 delays than the timer of the flat design does. A pessimistic arc costs
 margin at the top but hides no violation. The worst timing difference is
 |views_ss| at SS and |views_ff| at FF.
+
+Two-survivor derivative
+-----------------------
+
+``giau_pacd_s2`` is the decoder with two survivors a state (``SURV = 2``, 32
+paths), delivered as a separate flat macro. It has the ports, registers,
+clocks, modes, SRAMs, instance names and constraints of ``giau_pacd``'s 1g10
+grade, and it runs ``core_clk`` at 909 ps only. Its outline, pins, bumps and
+clock tree differ. It takes more cycles a codeword, and it reaches a lower
+frame-error rate (:doc:`specification`, section Frame-error rate). The figures
+below are those of run 12e (``runs/r12_s2_first_pass.rst``), whose reports
+are in ``runs/reports/s2/``. A rebuild from the committed pin map gives a
+layout whose DEF files are identical to run 12e's at every stage.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with its origin at the lower left corner, and the
+core lies 2.16 um inside it on every side, as in ``giau_pacd``. The die is
+31% larger, and the cells and macros fill the core to 63.0% at the
+floorplan. The routed block holds 138,554 cells. The abstract obstructs M1 to
+M7 over the whole die, and VDD and VSS are pins on M8 and M9.
+
+=====  ===================  ==========  ===================  ==========
+Box    giau_pacd_s2 (um)    Area (um2)  giau_pacd (um)       Area (um2)
+=====  ===================  ==========  ===================  ==========
+Die    287.280 x 179.550    51,581      251.424 x 157.140    39,509
+Core   282.960 x 175.230    49,583      247.104 x 152.820    37,762
+=====  ===================  ==========  ===================  ==========
+
+Pins
+~~~~
+
+The 225 signal pins have the names, directions, layers and edges of
+``giau_pacd``'s pins, with 35 on the west edge, 35 on the east edge, 155 on
+the south edge and none on the north edge. Their positions differ. They are
+fixed by the pin map ``flow/pin_map_s2.tcl``, which holds the layer, centre
+and size of every pin and which the floorplan sources in place of the pin
+placer. A rebuild cannot move them. ``make lef-pins VARIANT=s2`` compares
+the LEF abstract with the map and fails on any difference, and it runs among
+the derivative's sign-off target scripts.
+
+The table gives the centre of the first and the last pin of each group along
+its edge. Every pin is 0.024 um wide along the edge and 0.084 um deep, and
+most neighbouring pins stand 0.096 um apart. The stream pins keep the order of ``giau_pacd`` with y
+ascending: ``tdata`` from bit 0, then ``tlast``, ``tvalid`` and ``tready``.
+On the south edge the pin placer chose the order, which the map now fixes, so
+take the position of each south pin from the map or the LEF abstract.
+
+=========================================  =====  =====  ==============================
+Pins                                       Edge   Layer  Centres along the edge (um)
+=========================================  =====  =====  ==============================
+s_axis_tdata[31:0], s_axis_tlast,          west   M4     y = 101.196 to 104.460
+s_axis_tvalid, s_axis_tready
+m_axis_tdata[31:0], m_axis_tlast,          east   M4     y = 59.052 to 62.316
+m_axis_tvalid, m_axis_tready
+ahb_* except ahb_haddr[1:0] and            south  M5     x = 90.732 to 98.796
+ahb_htrans[0], with fab_clk (94.380) and
+fab_rst_n (96.492) among them
+core_rst_n                                 south  M5     x = 109.260
+scan_out[31:0], with core_clk (144.060)    south  M5     x = 136.236 to 146.220
+among them
+scan_en                                    south  M5     x = 158.124
+ahb_haddr[1:0], ahb_htrans[0]              south  M5     x = 159.948 to 160.140
+scan_in[31:0]                              south  M5     x = 160.236 to 168.876
+=========================================  =====  =====  ==============================
+
+The ingress pins stand beside the ingress SRAMs in the middle band of the
+west edge, and the egress pins in the middle band of the east edge between
+the decision SRAMs, next to the traceback. The south pins lie in the gap
+between the two south bank pairs (x from 88.532 to 171.072 um). In
+``giau_pacd`` the ingress pins lie at y = 90.348 to 93.612 um, the egress
+pins at y = 71.628 to 74.892 um and the south pins at x = 107.148 to
+132.972 um. The routes to every pin must be drawn again when you swap the
+macros.
+
+Supplies and bumps
+~~~~~~~~~~~~~~~~~~
+
+VDD and VSS are pins on M8 and M9 with the straps, widths and pitches of
+``giau_pacd`` (see `Supplies`_). The IR figure assumes the same bump plan
+over the larger die, VDD at (25 + 50i, 25 + 50j) um and VSS offset by half a
+pitch in both directions. That gives 24 VDD bumps and 15 VSS bumps
+(``signoff/giau_pacd_s2.bumps.toml``), against 15 of each over
+``giau_pacd``. Each bump feeds the M9 strap of its net nearest to its
+centre, at most 3 um away, at the points below.
+
+=====  ==================================================  ===================
+Rail   x of the fed M9 strap (um)                          y (um)
+=====  ==================================================  ===================
+VDD    24.16, 72.16, 126.16, 174.16, 222.16, 276.16        25, 75, 125, 175
+VSS    51.16, 99.16, 147.16, 201.16, 249.16                50, 100, 150
+=====  ==================================================  ===================
+
+The workload draws 48.08 mW at SS (run 12e), 27% more than ``giau_pacd``'s
+37.8 mW, with the same fixed SRAM powers added. At the 0.63 V supply of the
+SS corner this is 76 mA a rail, on average 3.2 mA a VDD bump and 5.1 mA a VSS
+bump. The static IR drop is 1.21% (7.63 mV) on VDD and 1.52% (9.56 mV) on
+VSS, against the limit of 2% on each rail (run 12e,
+``runs/reports/s2/ir_paths.log``). Size the top's grid for this current, and
+run the IR analysis again with your bump points.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters on M5 at x = 144.060 um on the south edge, 0.42 um east
+of the die centre, and ``fab_clk`` on M5 at x = 94.380 um among the AHB pins.
+On the larger die an LVT tree reached 401 ps of insertion at SS on the global
+routes, over the limit of 380 ps (run 12b). The clock trees are therefore
+built from SLVT buffers (:doc:`specification`, section Two-survivor
+derivative, Clock plan).
+The SRAM clock gates hang from the tree as in ``giau_pacd``, and the limits
+of 380 ps insertion delay and 60 ps skew on ``core_clk`` are the same.
+
+The insertion delay and skew are ``make clock-report``'s on run 12e's layout
+(``runs/reports/s2/clock_*.rpt``), measured as described in `Clock entry`_.
+The mean arrival is taken midway between the mean early and the mean late
+arrival of the same reports, as sign-off takes it.
+
+=============================  ============  ============  ============  ============
+Figure (ps)                    core_clk, SS  core_clk, FF  fab_clk, SS   fab_clk, FF
+=============================  ============  ============  ============  ============
+Mean arrival at the registers  269           167           137           78
+Insertion delay                306.3         189.9         153.5         91.7
+Skew                           35.4          21.4          5.5           9.1
+giau_pacd, mean arrival        288.1         168.0         197.4         115.6
+giau_pacd, insertion delay     330.6         195.2         219.0         129.9
+=============================  ============  ============  ============  ============
+
+The port budgets count from the mean arrival, which lies 19 ps earlier on
+``core_clk`` at SS and 60 ps earlier on ``fab_clk`` at SS than in
+``giau_pacd``. The clocks of the neighbours must follow the derivative's
+figures.
+
+The two trees hold all 2,263 SLVT cells of the block, 2,107 on ``core_clk``
+in 10 levels and 156 on ``fab_clk`` in 5 levels. They are 1.6% of the
+138,554 cells, and timing repair placed no other SLVT cell
+(``runs/reports/s2/slvt_share.log``). With them the block leaks 2.455 mW at
+SS, against 2.183 mW with LVT cells in their place, so the SLVT cells add
+0.272 mW at SS and 0.027 mW at FF (``make slvt-cost VARIANT=s2`` on run 12e's
+layout).
+
+Clock power share: see the SLVT report ``runs/reports/s2/slvt_cost_SS.rpt``.
+
+Timing and scan
+~~~~~~~~~~~~~~~
+
+At sign-off the block closes with +24.2 ps of setup at SS and +5.3 ps of hold
+at FF (run 12e), and the metric loop meets one cycle at SS with +28.3 ps
+(``runs/reports/s2/metric_loop_SS.rpt``). The least hold margin lies on the
+path from ``scan_in[8]`` to the scan input of a leaf flop. The minimum delay
+of 0 ps at the scan inputs therefore leaves little to spare.
+
+The 32 chains keep their ports and domains. The 14,696 ``core_clk`` flops
+form chains 0 to 29 of at most 490 flops, and the 674 ``fab_clk`` flops
+chains 30 and 31 of 337 (run 12e). A full shift therefore takes 490 cycles
+in place of 347.
+
+Rate and latency
+~~~~~~~~~~~~~~~~
+
+The decoder takes 1,037 ``core_clk`` cycles a codeword at ``SURV = 2``,
+against 741 in ``giau_pacd`` (:doc:`specification`, section Cycles per
+codeword). In ``giau_pacd`` the traceback, at about 770 cycles a codeword,
+sets the sustained rate of 771 cycles. In the derivative the decoder sets it,
+and the workload run measured 1,037 cycles a codeword (run 12e). Every
+codeword takes the same number of cycles.
+
+======================  ============  ==============  ==============
+Figure                  giau_pacd_s2  giau_pacd 1g10  giau_pacd 1g25
+======================  ============  ==============  ==============
+core_clk period         909 ps        909 ps          800 ps
+Cycles a codeword       1,037         771             771
+Time a codeword         942.6 ns      700.8 ns        616.8 ns
+Codewords a second      1.061 M       1.427 M         1.621 M
+Channel LLRs a second   271.6 M       365.3 M         415.0 M
+======================  ============  ==============  ==============
+
+The derivative therefore delivers 26% fewer codewords a second than the 1g10
+grade. The ingress holds two codewords as before, and ``s_axis_tready``
+stays low about 266 cycles longer in every codeword's period, which the
+demapper or its buffer must absorb. The first codeword's output comes later by
+the longer decoding, because the traceback and the egress take as long as in
+``giau_pacd`` (:doc:`interface`, section Two-survivor derivative).
+
+Swapping giau_pacd for giau_pacd_s2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What stays the same:
+
+- The port names, directions and layers, and the edge of every pin.
+- The constraints. The derivative signs off with ``giau_pacd``'s mode SDCs
+  at a ``core_clk`` period of 909 ps, with the same port budgets (360, 410
+  and 1250 ps, 227.25 ps and 625 ps for the scan ports), uncertainties,
+  derates, reset and crossing bounds, ``fab_clk`` at 400 MHz and the shift
+  mode at 100 MHz.
+- The registers and the stream formats, except the value of CONFIG bits 1
+  and 0, which read 2 (:doc:`interface`).
+
+What changes:
+
+- Footprint: a die 31% larger, given under `Outline`_.
+- Pins: the same names and edges at other positions, given by
+  ``flow/pin_map_s2.tcl`` and the table under `Pins`_.
+- Power: 27% more at the workload, and 24 VDD and 15 VSS bumps over the die
+  (`Supplies and bumps`_). Run the IR analysis again with your bump points.
+- Clock: an SLVT tree with less insertion delay and earlier mean arrivals
+  (`Clocks`_). Clock the neighbours from the derivative's figures.
+- Rate: 1,037 cycles a codeword against 771 (`Rate and latency`_).
+- Views: the cell name is ``giau_pacd_s2``. ``make views VARIANT=s2`` writes
+  the set described in `Views`_ into ``build/giau_pacd_s2/views``
+  (``giau_pacd_s2.gds``, ``giau_pacd_s2.lef``, ``giau_pacd_s2_ss.lib``,
+  ``giau_pacd_s2_ff.lib``, ``giau_pacd_s2.v``, ``giau_pacd_s2_ss.spef``,
+  ``giau_pacd_s2_ff.spef``, ``giau_pacd_s2_func.sdc`` and
+  ``giau_pacd_s2_shift.sdc``). The Liberty views are written from the
+  derivative's routed design, and ``make check-views VARIANT=s2`` holds
+  them to it within the tolerance of `Views`_. It passed on run 12e's layout.
+
+The notes under `Estimates`_ hold for the derivative too, whose SRAMs and
+SRAM models are those of ``giau_pacd``.
 
 Estimates
 ---------

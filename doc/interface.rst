@@ -5,7 +5,10 @@ You connect Giau-PACD to a demapper through an AXI4-Stream ingress, to a MAC
 buffer through an AXI4-Stream egress, and to the fabric through an AHB-Lite
 slave. This page gives everything that is seen at the ports and in the
 registers, and the outcome wherever two requests can meet on one register or
-resource. The decoding rule itself is in :doc:`specification`.
+resource. The decoding rule itself is in :doc:`specification`. The
+two-survivor derivative ``giau_pacd_s2`` has the same ports, registers and
+rules, and the few figures that differ in it are given in
+`Two-survivor derivative`_.
 
 Ports
 -----
@@ -78,8 +81,8 @@ Throughput
 ----------
 
 With both streams always ready, the decoder delivers one codeword every
-771 ``core_clk`` cycles. The first codeword's output starts about 1,520
-cycles after its last input beat.
+771 ``core_clk`` cycles (1,037 in ``giau_pacd_s2``). The first codeword's
+output starts about 1,520 cycles after its last input beat.
 
 Registers
 ---------
@@ -122,7 +125,8 @@ Bit    Name      Access  Function
 
 Bits 3 to 1 read as zero, and writing 0 to them does nothing. Bits 31 to 4
 of CTRL and STATUS, and bits 7 to 2 and 31 to 16 of CONFIG, read as zero.
-CONFIG bits 15 to 8 read 32, the number of scan chains.
+CONFIG bits 15 to 8 read 32, the number of scan chains, and bits 1 and 0
+read 1 in ``giau_pacd`` and 2 in ``giau_pacd_s2``.
 
 STATUS fields:
 
@@ -227,3 +231,36 @@ Fab reset during a commit handshake    the commit is withdrawn; the staged mask
                                        keeps its old value or takes the whole new
                                        one, never a mix
 =====================================  =============================================
+
+Two-survivor derivative
+-----------------------
+
+``giau_pacd_s2`` keeps two survivors a state (``SURV = 2``, 32 paths). Its
+ports, stream formats, registers, handshakes, resets and the outcomes of
+requests that meet are those described above, and ID reads the same value,
+so software tells the two macros apart by CONFIG. Because the derivative
+keeps more paths, its information bits for a noisy codeword may differ from
+those of ``giau_pacd``, and its frame-error rate is lower (:doc:`specification`,
+section Frame-error rate). The other figures seen at the ports and registers
+that differ are these.
+
+=======================================  ==============  ================
+Figure                                   giau_pacd       giau_pacd_s2
+=======================================  ==============  ================
+CONFIG value                             0x00002001      0x00002002
+core_clk cycles of decoding a codeword   741             1,037
+core_clk cycles a codeword, sustained    771             1,037
+Codewords a second at 1.1 GHz            1.427 million   1.061 million
+=======================================  ==============  ================
+
+The cycles of decoding are those of :doc:`specification`, section Cycles per
+codeword. In ``giau_pacd`` the traceback sets the sustained rate, and in
+``giau_pacd_s2`` the decoder sets it. The workload run of sign-off measured
+1,037 cycles a codeword for ``giau_pacd_s2`` (run 12e), and every codeword
+takes the same number of cycles. With a source that is always valid, the
+ingress therefore accepts on average the 64 beats of one codeword in every
+1,037 cycles, and ``s_axis_tready`` is low for the remaining cycles.
+
+The traceback and the egress take as many cycles as in ``giau_pacd``. The
+first codeword's output therefore starts about 296 cycles later than in
+``giau_pacd``, the difference in decoding.
