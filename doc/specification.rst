@@ -708,8 +708,10 @@ ingress pins.
 The pins keep the edges of ``giau_pacd``: ingress in the middle band of the
 west edge and egress in the middle band of the east edge, both in bit order,
 and ``core_clk`` at the centre of the south edge with the AHB, ``fab_clk``,
-reset and scan pins in the south gap between the south pairs. The pins are
-placed by the pin placer for this outline and are not those of ``giau_pacd``.
+reset and scan pins in the south gap between the south pairs. Their
+positions are not those of ``giau_pacd``. The pin placer set them once for this
+outline, and the pin map ``flow/pin_map_s2.tcl`` holds them since, so that a
+rebuild keeps them. Its generator refuses a pin off the data flow above.
 The bumps follow the plan of ``giau_pacd`` over the larger die, 24 for VDD and
 15 for VSS, generated from the floorplan's M9 straps.
 
