@@ -370,8 +370,9 @@ clocks, modes, SRAMs, instance names and constraints of ``giau_pacd``'s 1g10
 grade, and it runs ``core_clk`` at 909 ps only. Its outline, pins, bumps and
 clock tree differ. It takes more cycles a codeword, and it reaches a lower
 frame-error rate (:doc:`specification`, section Frame-error rate). The figures
-below are those of run 12e (``runs/r12_s2_first_pass.rst``), whose reports
-are in ``runs/reports/s2/``. A rebuild from the committed pin map gives a
+below are those of run 12e (``runs/r12_s2_first_pass.rst``), which run 13a,
+the release run of 1.2, repeated on the same layout. Its reports are in
+``runs/reports/s2/``. A rebuild from the committed pin map gives a
 layout whose DEF files are identical to run 12e's at every stage.
 
 Outline
@@ -502,7 +503,15 @@ SS, against 2.183 mW with LVT cells in their place, so the SLVT cells add
 0.272 mW at SS and 0.027 mW at FF (``make slvt-cost VARIANT=s2`` on run 12e's
 layout).
 
-Clock power share: see the SLVT report ``runs/reports/s2/slvt_cost_SS.rpt``.
+At the clocks' own rates and the default activity of other nets, the clock
+network draws 11.98 mW at SS and 18.47 mW at FF, and the SLVT buffers draw
+10.62 mW (88.7%) and 16.23 mW (87.9%) of it. With LVT buffers in their place
+the network would draw 1.74 mW less at SS and 1.57 mW less at FF, and setup
+at SS would lose 2.2 ps (run 13h, ``runs/reports/s2/slvt_cost_SS.rpt`` and
+``slvt_cost_FF.rpt``). Under the workload, where most clock gates are
+closed, sign-off puts the clock network at 6.73 mW of the 48.08 mW at SS
+(14%, run 13a). The SLVT share of that figure was not measured; at the
+default activity it is 88.7%, about 6 mW.
 
 Timing and scan
 ~~~~~~~~~~~~~~~
