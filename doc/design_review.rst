@@ -481,3 +481,70 @@ checks, and reported these findings.
        the trellis unit at ``SURV = 2``, proved at induction length 1; it
        fails with a counterexample from reset on two broken copies (slots
        swapped at the metric registers, pairs read crosswise by the scan)
+
+Release of the two-survivor derivative
+--------------------------------------
+
+A reading of the derivative's first full pass (run 12e) before release 1.2
+raised six findings. Each is fixed or answered with a run in
+``runs/r13_release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The derivative's signal pins came from the pin placer, so a rebuild
+       could move them under a chip top that routes to its LEF.
+     - serious for integration
+     - A committed pin map, ``flow/pin_map_s2.tcl``, written by
+       ``scripts/write_pin_map.py --data-flow`` from run 12e's floorplan,
+       which refuses pins off the data flow. The layout did not move.
+     - ``make lef-pins VARIANT=s2`` in run 13a (0 differences);
+       ``tests/pin_map_faults.sh`` (5 cases) and ``tests/lef_pins_faults.sh
+       --map`` (4 broken cases) fail as they must; CI writes the map again
+       from its floorplan and compares it
+   * - R2
+     - The placement stage read the metric loop at -78.6 ps against +28.3 ps
+       signed off, and changes were judged at placement.
+     - moderate
+     - None in the flow. ``doc/flow.rst`` names the clock tree stage as the
+       gauge, whose loop reads 3.7 to 10.2 ps above the signed-off one on
+       all three macros. The released layouts did not change.
+     - ``make stage-loop``, runs 13e to 13g
+   * - R3
+     - Hold at FF is +5.3 ps on the derivative, the thinnest of the three
+       macros.
+     - information
+     - None. The path (``scan_in[8]``, a port buffer in the south gap, one
+       hold buffer beside a leaf flop's scan input) takes its margin from
+       the port budget, which counts from the mean clock arrival, while the
+       flop's clock arrives 26.7 ps later; the repair met its 5 ps target.
+     - run 13a, hold report of both modes at FF
+   * - R4
+     - The cost of the 2,263 SLVT clock buffers was not reported.
+     - moderate
+     - ``scripts/slvt_cost.tcl`` adds the clock network's power and the
+       SLVT cells' own power, as built and with LVT twins.
+     - ``make slvt-cost VARIANT=s2``, run 13h; integration notes
+   * - R5
+     - The chip-level bench's mutant score depends on the draw; the
+       derivative had one draw.
+     - moderate
+     - None in the bench or design. Four survivors of seed 3 get unit
+       bench checks at ``SURV = 2`` (one a new mutant of the pair
+       compare), and the fifth is proved equivalent.
+     - runs muts2s0 and muts2s3; ``tests/unit/run_core_a.sh``,
+       ``run_core_b.sh``, ``run_periph.sh``; ``tests/prove_skid_slot.sh``
+       with two broken copies, in CI
+   * - R6
+     - CI took 55 minutes, one step after another.
+     - moderate
+     - Six lanes side by side, with the flows one at a time at 8 threads
+       and every check after its design's flow.
+     - run 13d, a CI trial from a fresh clone; ``CI_FAIL_STEP`` trials
