@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Giau-PACD is the design of commit 6c4e251, and it holds three
+macros: ``giau_pacd`` at the 1g10 grade (909 ps) and the 1g25 grade
+(800 ps), whose layouts are release 1.1's, and the two-survivor derivative
+``giau_pacd_s2`` at 909 ps, released here for the first time. The derivative
+has the ports, registers, constraints and port budgets of ``giau_pacd`` on a
+larger outline with pins of its own (:doc:`integration`, Two-survivor
+derivative). Its RTL is that of 2d12bb3, and its layout is run 12e's, whose
+DEF files a rebuild from the committed pin map repeats.
+
+From a clean checkout of 6c4e251 with an empty build folder, on 8 threads,
+one run at a time (``runs/r13_release_1_2.rst``):
+
+- ``make signoff VARIANT=s2 SIGNOFF_ARGS="-j 4"`` (run 13a) gave SIGNOFF
+  PASS for ``giau_pacd_s2`` with 28 checks passed, the goals of its locked
+  outline met and its record of 17 figures equal, and all 10 target scripts
+  passed, among them ``make lef-pins VARIANT=s2``: 89 minutes.
+- ``make signoff`` (run 13b) gave SIGNOFF PASS for ``giau_pacd``, the 1g10
+  grade, with its record of 16 figures equal, and all 9 target scripts
+  passed: 20 minutes.
+- ``make signoff GRADE=1g25`` (run 13c) gave SIGNOFF PASS for
+  ``giau_pacd-1g25`` with its record of 16 figures equal, and all 10 target
+  scripts passed: 19 minutes.
+
+Each release run's figures equal those of the run that first signed off its
+layout (runs 8, 11a and 12e), and every figure of the README is a release
+run's. The memory in use peaked at 24.0, 26.7 and 33.5 GB, with smaller runs
+alongside (``runs/r13_release_1_2.rst``).
+
+The derivative's bump file was written again after 6c4e251 to correct its
+header, which named the die before the freeze. Its bump points are the
+same. No other commit after 6c4e251 changes an input of the flow or of
+sign-off: they add records, documents, tests and CI steps, and the SLVT cost
+report's clock power.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative ``giau_pacd_s2`` (``make ... VARIANT=s2``), with its own
+  top, floorplan, pin map, bumps, sign-off configuration and locked limits,
+  which fix its outline as goals.
+- ``make lef-pins VARIANT=s2`` compares the derivative's abstract with its
+  pin map. ``make stage-loop`` times the metric loop by stage, and
+  ``doc/flow.rst`` names the clock tree stage as the gauge of a change.
+- ``make slvt-cost`` reports the clock network's power and the SLVT cells'
+  own power.
+- CI runs in lanes, with the derivative's flow, views, pins and proofs.
+- ``giau_pacd``'s RTL and netlist are unchanged, so are both grades'
+  layouts.
+
+Figures of the three macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ====================  ====================  ======================
+Figure                                 1g10, run 13b         1g25, run 13c         giau_pacd_s2, run 13a
+=====================================  ====================  ====================  ======================
+core_clk period                        909 ps                800 ps                909 ps
+Die                                    251.424 x 157.140 um  the same              287.280 x 179.550 um
+Setup slack, worst of modes, SS        +28.9 ps              +13.9 ps              +24.2 ps
+Hold slack, worst of modes, FF         +8.8 ps               +7.8 ps               +5.3 ps
+core_clk insertion delay SS / FF       330.6 / 195.2 ps      344.0 / 207.4 ps      306.3 / 189.9 ps
+core_clk skew SS / FF                  30.0 / 26.8 ps        44.7 / 28.9 ps        35.4 / 21.4 ps
+Metric loop at SS                      +59.2 ps              +37.0 ps              +28.3 ps
+Static IR drop VDD / VSS               1.51% / 1.53%         1.90% / 1.48%         1.21% / 1.52%
+Workload power at SS                   37.8 mW               41.4 mW               48.1 mW
+Placed cells                           72,422                74,643                138,554
+SLVT share                             0%                    2.5%                  1.6%, clock buffers
+Flops behind a clock gate              96.3%                 96.3%                 96.6%
+Cycles a codeword                      771                   771                   1,037
+DRC markers, LVS                       0, clean              0, clean              0, clean
+Lines, branches covered                99.6%, 99.5%          99.6%, 99.5%          98.9%, 98.9%
+Mutants caught, all and control        93%, 85%              93%, 85%              96.7%, 85%
+Views against the flat design          300 values, 0 out     300 values, 0 out     300 values, 0 out
+Pins                                   release 1.0's map     0 differences         0 from its own map
+=====================================  ====================  ====================  ======================
+
+Open items and known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's hold margin at FF is +5.3 ps, from ``scan_in[8]`` into a
+  leaf flop's scan input. It is the port budget's, met by the hold repair's
+  5 ps target.
+- The derivative's mutant score depends on the draw (96.7% on the release
+  draw, 86.7% on seed 3), and its chip-level bench misses a pair compare
+  fault that the trellis unit bench catches.
+- CI builds all three layouts through routing but runs the whole sign-off
+  of none of them.
+- The clock tree stage's reading of the metric loop is a measured margin of
+  3.7 to 10.2 ps on three layouts, not a bound.
+- The SLVT buffers' share of the derivative's clock power was measured at the
+  default activity, not under the workload.
+- Carried over from 1.1: the 1g25 grade's thin setup (+13.9 ps) and IR drop
+  (1.90% on VDD), typical-only SRAM views with a 10% derate, DRC on a sample
+  of windows, and equivalence proofs that hold ``scan_en`` low.
+
 Release 1.1
 -----------
 

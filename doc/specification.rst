@@ -445,14 +445,14 @@ started to arrive.
 Clocks and resets
 -----------------
 
-=========  ==========  ============  ===========  =================
-Clock      Port        func period   shift period uncertainty
-                                                  (hold, setup)
-=========  ==========  ============  ===========  =================
-core_clk   core_clk    0.909 ns      10 ns        8 ps, 27 ps
+=========  ==========  ============  ============  =================
+Clock      Port        func period   shift period  uncertainty
+                                                   (hold, setup)
+=========  ==========  ============  ============  =================
+core_clk   core_clk    0.909 ns      10 ns         8 ps, 27 ps
                        (1g25: 0.8)
-fab_clk    fab_clk     2.5 ns        10 ns        8 ps, 75 ps
-=========  ==========  ============  ===========  =================
+fab_clk    fab_clk     2.5 ns        10 ns         8 ps, 75 ps
+=========  ==========  ============  ============  =================
 
 The clocks are asynchronous to each other. Each domain has an active-low
 reset pin that enters the domain through a two-flop synchronizer. Every flop
@@ -600,18 +600,18 @@ most 3 um away), at the workload's power, and with the power of every macro
 taken as its Liberty model's plus 1.5 mW per 64x256, 0.8 mW per 256x64 and
 0.3 mW per 64x28 macro. The limit is 2% of the supply on each rail.
 
-=====  =========  ==========  ==========  ==========================================
-Layer  Direction  Width (um)  Pitch (um)  Role
-=====  =========  ==========  ==========  ==========================================
-M1     rows       0.018       0.54        cell rails, on every row boundary
-M2     rows       0.018       0.54        rails over the M1 rails
-M5     vertical   0.12        5.4         core straps, one pair a pitch
-M5     vertical   0.216       2.7         macro straps, one pair a pitch, two-bar
-                                          vias on every M4 supply pin
-M6     horizontal 0.288       5.4         straps
-M8     horizontal 2.0         6.0         mesh and supply pins, stacked vias from M5
-M9     vertical   2.0         6.0         mesh and supply pins, bump landings
-=====  =========  ==========  ==========  ==========================================
+=====  ==========  ==========  ==========  ==========================================
+Layer  Direction   Width (um)  Pitch (um)  Role
+=====  ==========  ==========  ==========  ==========================================
+M1     rows        0.018       0.54        cell rails, on every row boundary
+M2     rows        0.018       0.54        rails over the M1 rails
+M5     vertical    0.12        5.4         core straps, one pair a pitch
+M5     vertical    0.216       2.7         macro straps, one pair a pitch, two-bar
+                                           vias on every M4 supply pin
+M6     horizontal  0.288       5.4         straps
+M8     horizontal  2.0         6.0         mesh and supply pins, stacked vias from M5
+M9     vertical    2.0         6.0         mesh and supply pins, bump landings
+=====  ==========  ==========  ==========  ==========================================
 
 Each bump carries about 4.0 mA (60 mA a rail at the workload's 37.8 mW in the
 release run, over 15 bumps), which spreads in M9 and M8 before it reaches the

@@ -208,3 +208,36 @@ and the reasoning.
      - 0
      - 0
      - 10,766
+   * - :doc:`r13_release_1_2`, derivative release run (13a)
+     - 6c4e251
+     - 2
+     - sign-off
+     - 120,923
+     - +24.2 (sign-off)
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 18,666
+   * - :doc:`r13_release_1_2`, 1g10 release run (13b)
+     - 6c4e251
+     - 1
+     - sign-off
+     - 61,738
+     - +28.9 (sign-off)
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,517
+   * - :doc:`r13_release_1_2`, 1g25 release run (13c)
+     - 6c4e251
+     - 1
+     - sign-off
+     - 63,230
+     - +13.9 (sign-off)
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 10,766
