@@ -30,7 +30,7 @@ Run    Command                                   Verdict                        
 
 The time runs from the start of ``make`` to the end of the last target
 script. The memory peak is the machine's memory in use, and other runs went
-on beside each release run: the stage-loop runs 13f and 13g during run 13a,
+on beside each release run: the stage-loop runs 13e and 13f during run 13a,
 and the two SLVT cost runs of run 13h during the end of run 13b and most of
 run 13c. The release runs themselves never ran side by side.
 
@@ -38,8 +38,8 @@ Runs 13b and 13c repeat the figures of runs 8 and 11a to the last digit
 (setup +28.9 and +13.9 ps, hold +8.8 and +7.8 ps, workload power 37.80 and
 41.39 mW), and their target reports equal the committed ones in
 ``runs/reports/`` and ``runs/reports/1g25/`` below their headers. Neither
-grade's layout changed: the 1g10 grade's final DEF from the clean checkout
-has the MD5 sum of the build folder on which the stage-loop runs were made.
+grade's layout changed: each grade's final DEF from the clean checkout has
+the MD5 sum of the build folder on which the stage-loop runs were made.
 
 The clean checkout has no lock beside it, so sign-off's lock check was not
 applicable there. In the project tree, ``signoff run --only lock`` passed for
@@ -48,8 +48,9 @@ lock_giau_pacd_s2, at ab33b59, whose locked files are those of 6c4e251).
 
 Run 13a gave ``giau_pacd_s2`` the figures of run 12e to the last digit. The
 derivative's layout did not move: its floorplan, placed, clock tree, routed
-and final DEF files have the MD5 sums of the files that run 12e signed off
-(final DEF ``4f2d6433328058d6d977f29032c57aa9``), so its record stands, and
+and final DEF files have the MD5 sums of the build made from run 12e's
+inputs at fe3d3fd, on which the DRC draws drcs2s2 and drcs2s3 ran (final DEF
+``4f2d6433328058d6d977f29032c57aa9``), so its record stands, and
 sign-off's record check compared 17 figures with it. The goals check held
 the die to the locked outline (9 of 9 goals).
 
@@ -129,8 +130,9 @@ clock arrival (154.2 ps at FF), and this flop's clock arrives 26.7 ps later,
 behind a leaf clock gate at the late end of the tree. With uncertainty and
 hold time the data must arrive 43.5 ps after the mean arrival, and the port
 buffer and wire give 21.3 ps of it. The hold repair adds the rest, 27.4 ps in
-one buffer, up to its margin of 5 ps, and the flow's own estimate left the
-path a little above that. The margin is therefore the port budget's, met
+one buffer, up to its margin of 5 ps. On the flow's own estimate of the
+wires every hold path at FF had +7.7 ps or more (``6_final.hold.rpt``), so
+extraction took at least 2.4 ps of this path's margin. The margin is therefore the port budget's, met
 by the repair's target, and nothing else takes it. The layout was left as
 it is. A larger hold margin in the repair would lift every hold path of the
 die, not this one, and was not tried.
