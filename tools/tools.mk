@@ -18,3 +18,6 @@ SIM_RUN = poppy sim
 
 # The same, held to four threads for the scan shift run
 SIM_RUN_4_THREADS = $(SIM_RUN) --threads 4 --build-threads 4
+
+# Netlist change of the ECO stage, sourced by flow/eco.tcl
+ECO_NETLIST_SCRIPT = tools/eco_netlist.tcl
