@@ -283,6 +283,13 @@ metric-loop:
 	METRIC_REPORT=$(REPORTS_DIR)/metric_loop_SS.rpt REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) \
 	    openroad -no_splash -threads 4 -exit scripts/metric_loop.tcl 2>&1 | tee $(REPORTS_DIR)/metric_loop_SS.log
 
+# The nets that the grade's sign-off SPEF leaves out, by class, and whether any lies on a timed path
+.PHONY: unannotated-nets
+unannotated-nets:
+	mkdir -p $(REPORTS_DIR)
+	UNANNOTATED_REPORT=$(REPORTS_DIR)/unannotated_nets.rpt REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF_SS) \
+	    openroad -no_splash -threads 4 -exit scripts/unannotated_nets.tcl 2>&1 | tee $(REPORTS_DIR)/unannotated_nets.log
+
 # The metric loop at placement and after the clock tree against the signed-off figure, to show which
 # stage gauges a change fairly
 .PHONY: stage-loop

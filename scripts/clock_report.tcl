@@ -14,7 +14,7 @@ set default_report [expr {$judged ? "build/reports/clock_$corner.rpt" : "build/r
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : $default_report}]
 file mkdir [file dirname $report_file]
 set lines [list "$clock insertion delay and skew at $corner" "" \
-    [format "%-12s %s" design $def_file]]
+    [format "%-12s %s" design [project_path $def_file]]]
 
 # Write the report, print it and leave with the verdict
 proc finish {lines passed} {

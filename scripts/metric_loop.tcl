@@ -7,7 +7,7 @@ source [file dirname [info script]]/report_design.tcl
 suppress_message STA 1010
 set report_file [expr {[info exists ::env(METRIC_REPORT)] ? $::env(METRIC_REPORT) : "build/reports/metric_loop_SS.rpt"}]
 file mkdir [file dirname $report_file]
-set lines [list "Metric loop at SS" "" [format "%-12s %s" design $def_file]]
+set lines [list "Metric loop at SS" "" [format "%-12s %s" design [project_path $def_file]]]
 
 # Find the fields of the leaf state, each a register of its own in the leaf unit
 set package [open [file dirname [info script]]/../rtl/pacd_pkg.sv]

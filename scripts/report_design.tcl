@@ -5,7 +5,34 @@ set corner [string toupper $::env(REPORT_CORNER)]
 set def_file $::env(REPORT_DEF)
 set spef_file [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
 set sdc_file $::env(SDC_FUNC)
+set project_root [file dirname [file dirname [file join [pwd] [info script]]]]
 suppress_message STA 1212
+
+# Return the parts of an absolute path, with . and .. taken out but no link followed
+proc absolute_parts {path} {
+    set parts {}
+    foreach part [file split [file join [pwd] $path]] {
+        if {$part eq ".."} {
+            set parts [lrange $parts 0 end-1]
+        } elseif {$part ne "."} {
+            lappend parts $part
+        }
+    }
+    return $parts
+}
+
+# Return a file's path from the project root, as the reports name it. A file outside the root is
+# refused, because a committed report must not name a folder of one machine; reach such a file
+# through a link under build/.
+proc project_path {path} {
+    set root [absolute_parts $::project_root]
+    set parts [absolute_parts $path]
+    set depth [llength $root]
+    if {[llength $parts] <= $depth || [lrange $parts 0 [expr {$depth - 1}]] ne $root} {
+        error "$path lies outside the project root [file join {*}$root], so a report can't name it"
+    }
+    return [file join {*}[lrange $parts $depth end]]
+}
 
 # Refuse missing or stale inputs
 if {$corner ni {SS FF}} {
@@ -18,6 +45,9 @@ foreach file [list $def_file $sdc_file {*}$spef_file] {
 }
 if {$spef_file ne "" && [file mtime $spef_file] < [file mtime $def_file]} {
     error "$spef_file is older than $def_file, so it was extracted from another layout"
+}
+foreach file [list $def_file {*}$spef_file] {
+    project_path $file
 }
 
 # Read the technology, the cells of three thresholds and the SRAMs
@@ -86,7 +116,7 @@ proc read_constraints {sdc spef built} {
         sta::set_path_divider $divider
         read_spef $spef
         sta::set_path_divider /
-        set source "extracted, $spef"
+        set source "extracted, [project_path $spef]"
     } else {
         source $::platform/setRC.tcl
         estimate_parasitics -placement

@@ -59,7 +59,7 @@ proc measure {} {
         [clock_power_mw]]
 }
 
-set lines [list "SLVT cost at $corner" "" [format "%-12s %s" design $def_file] [format "%-12s %s" parasitics $parasitics]]
+set lines [list "SLVT cost at $corner" "" [format "%-12s %s" design [project_path $def_file]] [format "%-12s %s" parasitics $parasitics]]
 set built [measure]
 set slvt_cells {}
 foreach cell [get_cells *] {
