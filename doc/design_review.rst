@@ -548,3 +548,86 @@ raised six findings. Each is fixed or answered with a run in
      - Six lanes side by side, with the flows one at a time at 8 threads
        and every check after its design's flow.
      - run 13d, a CI trial from a fresh clone; ``CI_FAIL_STEP`` trials
+
+Mask reload ECO of release 1.3
+------------------------------
+
+The ECO that gives the core its last committed mask back after a core reset
+alone (:doc:`interface`, section Revision 1) was reviewed before its patch,
+from the specification's reset sections and the proposed change, by a
+reviewer who had no part in it. The cases were worked cycle by cycle and then
+run in a cycle model of the handshake with random clock phases, crossing
+delays up to the constraints' bound of one core period, and synchronizers
+that take two or three edges. The review found three faults, confirmed that
+both new crossings are needed, and weighed two simpler schemes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A core reset that holds ``core_rst`` high at one edge only (any
+       caught pulse shorter than a core period): ``reload_wait`` rises one
+       edge after the ingress decides ``s_axis_tready`` at that edge, so the
+       next beat is accepted as a first beat and bound to the zero mask.
+       The model showed it in all 1,419 such resets.
+     - major
+     - The enable of first beats is also held low while the core reset is
+       high and a mask is held (one gate).
+     - bench ``core_reset_reload`` in ``eco/bench_tests.txt``: core
+       resets of one sampled edge and long ones, alone and in each case of
+       :doc:`interface`, section Revision 1, with the first beat's edge and
+       the first codeword checked against the model
+   * - M2
+     - A fab reset while the core waits for the reload clears ENABLE and
+       the held mask at one edge. Their synchronizers can resolve a core
+       cycle apart, so the wait can lift while the synchronized ENABLE is
+       still 1, and one first beat binds the zero mask (34 to 82 runs in
+       3,000).
+     - minor
+     - CTRL.ENABLE is cleared one ``fab_clk`` cycle ahead of the held mask,
+       when the fab domain's ports close. No flop is added.
+     - bench ``core_reset_reload``, fab resets during the reload inside and
+       after the core reset: no first beat until ENABLE is set again. RTL
+       simulation has no synchronizer skew, so the failing order itself
+       was shown only in the review's cycle model, which no longer showed
+       it with the fix
+   * - M3
+     - A COMMIT in the first ``fab_clk`` cycle after a fab reset loads the
+       payload while a core that has just left reset still acts on the
+       request that the reset withdrew, when the request path is over
+       0.68 ns slower than the payload path. The staged mask can take a
+       mix for one cycle. Release 1.2 has the same window, and the reload
+       makes its precondition routine.
+     - minor
+     - No handshake starts in the first ``fab_clk`` cycle after a fab reset
+       (one flop, ``fab_rst_held``). The macros of release 1.2 keep the
+       window, and :doc:`integration` says so.
+     - none in the bench, whose crossings have no path delay; the review's
+       cycle model showed 23 cases in 6,000 runs with delays up to the
+       bound and none with the fix
+   * - M4
+     - Without the core's request (``reload_wait`` into ``fab_clk``), 433
+       of 715 short core resets were never seen in ``fab_clk``, no reload
+       started and first beats stayed held. Without ``mask_held`` in
+       ``core_clk``, a core reset after a fab reset with no commit held
+       first beats until the next commit.
+     - information
+     - Both crossings are kept, as control levels through two-flop
+       synchronizers, and listed in the ECO's sign-off configurations.
+     - sign-off ``crossings`` on the three ECO'd layouts
+   * - M5
+     - Two simpler schemes were weighed. Keeping the staged mask through a
+       core reset alone needs two flops, but keeps the mask after a fab
+       reset followed by a core reset, where release 1.2 gives zero and the
+       change must not differ. Answering every reload request with zero
+       when no mask is held removes one crossing, but puts a clear on the
+       256-bit payload and delays the first beat after every core reset.
+     - information
+     - The proposal is kept, with the fixes of M1 to M3.
+     - none

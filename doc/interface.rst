@@ -99,8 +99,9 @@ Offset   Name            Access  Reset        Content
 0x000    ID              RO      0x50414344   block identifier
 0x004    CTRL            RW      0            see below
 0x008    STATUS          RO      0            see below
-0x00C    CONFIG          RO      SURV         bits 1:0 SURV, bits 15:8 the
-                                              number of scan chains
+0x00C    CONFIG          RO      see below    bits 1:0 SURV, bits 15:8 the
+                                              number of scan chains, bits
+                                              31:16 the revision
 0x010    CODEWORDS       RO      0            snapshot: codewords whose last
                                               egress word was accepted
 0x014    FRAME_ERRORS    RO      0            snapshot: codewords dropped for
@@ -124,9 +125,12 @@ Bit    Name      Access  Function
 =====  ========  ======  ===============================================
 
 Bits 3 to 1 read as zero, and writing 0 to them does nothing. Bits 31 to 4
-of CTRL and STATUS, and bits 7 to 2 and 31 to 16 of CONFIG, read as zero.
+of CTRL and STATUS, and bits 7 to 2 of CONFIG, read as zero.
 CONFIG bits 15 to 8 read 32, the number of scan chains, and bits 1 and 0
-read 1 in ``giau_pacd`` and 2 in ``giau_pacd_s2``.
+read 1 in ``giau_pacd`` and 2 in ``giau_pacd_s2``. CONFIG bits 31 to 16 hold
+the revision of the macro: 0 in the macros of release 1.2 and 1 in those of
+release 1.3, which reload the staged mask after a core reset (`Revision 1:
+mask reload after a core reset`_).
 
 STATUS fields:
 
@@ -180,8 +184,11 @@ edge on, as the first beat of a new codeword.
 
 The fab_clk domain keeps running. Its registers keep their values, and a
 commit, clear or snapshot in progress completes once the core leaves reset.
-STATUS.CORE_RESET shows the core reset. You must commit the mask again after
-a core reset before the decoder can use it.
+STATUS.CORE_RESET shows the core reset. In revision 0 (release 1.2) you must
+commit the mask again after a core reset before the decoder can use it.
+Revision 1 (release 1.3) gives the core back its last committed mask by
+itself, and holds the first beat until it is back (`Revision 1: mask reload
+after a core reset`_).
 
 Fab reset alone
 ~~~~~~~~~~~~~~~
@@ -231,6 +238,98 @@ Fab reset during a commit handshake    the commit is withdrawn; the staged mask
                                        keeps its old value or takes the whole new
                                        one, never a mix
 =====================================  =============================================
+
+Revision 1: mask reload after a core reset
+------------------------------------------
+
+The macros of release 1.3 (CONFIG bits 31 to 16 read 1) change what a core
+reset alone does to the staged mask. Everything else on this page holds for
+both revisions. The change is an ECO on the released layouts, and it adds no
+port, clock, SRAM or mode.
+
+Held mask
+~~~~~~~~~
+
+The fab domain notes that the core holds a committed mask once the core has
+acknowledged a commit, and forgets it when the fab domain is reset. While no
+commit has been acknowledged since the fab domain left reset, the macro
+behaves as revision 0 in every case below.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core asks for its mask from the first cycle of a core reset until it has
+taken a commit's payload. When the fab domain sees the request while it
+holds a mask and no commit handshake is in progress, it runs a reload: the
+commit handshake with the payload register as it stands, which holds the
+last committed mask. A reload never samples MASK0 to MASK7, so a mask write
+since the last commit does not reach the core until you commit it.
+
+The staged mask returns to zero in the reset as before, and the core takes
+the reloaded mask in its first cycle out of reset if the reload request was
+already seen, or when the reload reaches it. While the core is in reset or
+waits for a held mask, ``s_axis_tready`` stays low for a codeword's first
+beat, as with CTRL.ENABLE at 0, so no codeword is bound to the zero mask.
+This holds for a reset of any length that a ``core_clk`` edge samples.
+
+Edges are counted from ``core_rst_n`` rising, so that in revision 0 the first
+beat is accepted at the fourth ``core_clk`` edge (the fifth when the rise is
+sampled late). With a held mask, the first beat is accepted no earlier than
+the sixth edge (seventh) and no later than 3 ``fab_clk`` periods and 10
+``core_clk`` periods after the rise, when the source is valid and CTRL.ENABLE
+is 1. After a reset that held ``core_rst_n`` low for 12 ``core_clk`` periods
+or more, the reload request is already waiting and the first beat comes at
+the sixth edge. The first codeword then decodes with the reloaded mask, and
+after a second core reset the bound counts from its rise.
+
+STATUS.COMMIT_BUSY reads 1 while a reload handshake runs, as for a commit.
+STATUS.CORE_RESET may not show a reset shorter than a ``fab_clk`` period,
+which still gets its reload. The counters return to zero in a core reset as
+before.
+
+Fab reset
+~~~~~~~~~
+
+A fab reset clears CTRL.ENABLE one ``fab_clk`` cycle before the other AHB
+registers and the held mask, so that the core stops first beats no later
+than it learns that no mask is held. No commit, clear or snapshot handshake
+starts in the first ``fab_clk`` cycle after a fab reset ends: a request
+written then is queued and starts one cycle later, so that the core never
+takes a payload that is being loaded while it still sees a request that the
+reset withdrew. Software sees neither change, because a transfer in the
+fab reset is held and answered with ERROR, and reads in it return zero.
+
+Outcomes
+~~~~~~~~
+
+=======================================  ============================================
+Case                                     Outcome in revision 1
+=======================================  ============================================
+Core reset alone, mask held              the core gets the last committed mask back;
+                                         the first beat waits for it
+Core reset alone, no commit since the    as revision 0: the staged mask is zero and
+fab reset                                the first beat comes at the fourth edge
+Core reset during a commit handshake     the commit completes after the reset, and
+                                         its mask is the one the core takes
+COMMIT while a reload runs               queued; it starts when the reload is
+                                         complete and samples MASKn then
+COMMIT in the fab cycle a reload would   the commit starts instead, samples MASKn,
+start                                    and serves as the reload
+MASKn write while a reload runs          not in the reload; commit to apply it
+Fab reset during a reload                the reload is withdrawn; the staged mask
+                                         keeps zero or takes the whole reloaded
+                                         mask, never a mix; the held mask is
+                                         forgotten, and no first beat is accepted
+                                         until software sets CTRL.ENABLE again
+Second core reset during a reload        the staged mask returns to zero and a new
+                                         reload follows; the first beat waits for it
+CLEAR or SNAP during a reload            independent handshakes, as in revision 0
+First AHB access after a core reset      answered as in revision 0; STATUS shows
+                                         CORE_RESET, then COMMIT_BUSY while the
+                                         reload runs
+First AHB access after a fab reset       as in revision 0
+Power-up, both resets                    as revision 0: no mask is held
+=======================================  ============================================
 
 Two-survivor derivative
 -----------------------

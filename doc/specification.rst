@@ -440,7 +440,8 @@ binds the staged mask to a codeword when it accepts the codeword's first
 beat, and the mask then travels with the codeword: ingress buffer, channel
 register, decoder, traceback and egress each hold the mask of the codeword
 they work on. A commit therefore never changes a codeword that has already
-started to arrive.
+started to arrive. In revision 1 the staged mask that a core reset clears is
+reloaded before any first beat is accepted (`Mask reload (revision 1)`_).
 
 Clocks and resets
 -----------------
@@ -467,19 +468,68 @@ after that logic has left reset. No reset pin gates a port directly, so a
 reset pin that falls near a clock edge never makes a port output glitch
 inside a neighbour's setup window.
 
-Only three kinds of signal cross between the domains:
+Only these kinds of signal cross between the domains:
 
 * control levels (ENABLE) through two-flop synchronizers;
 * four-phase request and acknowledge handshakes (mask commit, counter
   clear, status snapshot), whose payload is held in a register without
   reset that is loaded only while request and acknowledge are both low;
 * the synchronized reset of each domain, into the other, for the AHB capture
-  rule in :doc:`interface`.
+  rule in :doc:`interface`;
+* in revision 1, the core's request for its held mask and the fab domain's
+  note that it holds one, as control levels (`Mask reload (revision 1)`_).
 
 Every crossing is bounded by ``set_max_delay`` of one core period (0.909 ns,
 0.8 ns in the 1g25 grade) with
 ``-ignore_clock_latency`` and a hold false path. No scan chain crosses a
 domain.
+
+Mask reload (revision 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.3 gives the core its last committed mask back after a
+core reset alone (:doc:`interface`, section Revision 1). It adds seven flops
+to ``pacd_cdc`` and two control levels to the crossings, each through a
+two-flop synchronizer like ENABLE.
+
+==================  ========  ===============================================
+Register            Clock     Function
+==================  ========  ===============================================
+``mask_held``       fab_clk   set when the core acknowledges a commit,
+                              cleared by the fab reset
+``reload_wait``     core_clk  set by the core reset, cleared when the core
+                              takes a commit's payload
+``reload_seen``     fab_clk   ``reload_wait`` through a synchronizer
+``mask_held_seen``  core_clk  ``mask_held`` through a synchronizer
+``fab_rst_held``    fab_clk   the fab reset one cycle later
+==================  ========  ===============================================
+
+The fab domain starts a reload when it sees ``reload_seen`` with
+``mask_held`` set and neither the commit request nor its acknowledge is
+high. A reload raises the commit request without loading the payload
+register, so the core takes the payload of the last commit. The enable that
+the ingress sees is ENABLE through its synchronizer, held low while
+``mask_held_seen`` is set and either ``reload_wait`` or the core reset is.
+The core reset term covers a reset that holds ``core_rst`` for one cycle
+only, in which ``reload_wait`` rises one edge too late for the ingress's
+decision at that edge.
+
+Two changes guard the handshakes at a fab reset. CTRL.ENABLE is cleared one
+``fab_clk`` cycle ahead of ``mask_held``. The two levels pass separate
+synchronizers, so without that lead the core could see the held mask gone
+while it still saw ENABLE set, and accept one first beat with the zero mask.
+No handshake starts while ``fab_rst_held`` is set. A core that leaves reset
+just after a fab reset can act on a withdrawn request up to the crossing's
+bound plus two core periods later (2.73 ns at 1.1 GHz), which is more than
+one ``fab_clk`` period, and a commit that started at once would load the
+payload under it.
+
+Both new levels are needed. A core reset can be shorter than a fab_clk
+period, so the fab domain cannot rely on seeing it through
+``core_reset_seen`` and the core has to ask. The core must also know whether
+a mask is held, or it would wait without end after a fab reset. The
+existing bound of one core period covers both crossings, since the
+constraints bound every path between the clocks.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
