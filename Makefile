@@ -16,6 +16,7 @@ RTL_LIST = rtl/files.f
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
 PIN_SCRIPT = flow/pin_map.tcl
 SIGNOFF_CONFIG = signoff/giau_pacd.toml
+DESIGN_JSON = design.json
 unexport CLOCK_TREE_VT
 ifeq ($(GRADE),1g10)
 CORE_PERIOD_PS = 909
@@ -29,7 +30,7 @@ else
 $(error GRADE is 1g10 or 1g25, not '$(GRADE)')
 endif
 GRADE_SETTINGS = GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SLVT_CAP_PCT=$(SLVT_CAP_PCT)
-SIGNOFF_DEFS = -D grade=$(GRADE)
+SIGNOFF_DEFS = -D grade=$(GRADE) -D name=$(SIGNOFF_NAME)
 REPORTS_DIR = build/reports/$(GRADE)
 else ifeq ($(VARIANT),s2)
 ifneq ($(GRADE),1g10)
@@ -40,6 +41,7 @@ RTL_LIST = rtl/files_s2.f
 FLOORPLAN_SCRIPT = flow/floorplan_s2.tcl
 PIN_SCRIPT = flow/pin_map_s2.tcl
 SIGNOFF_CONFIG = signoff/giau_pacd_s2.toml
+DESIGN_JSON = design_s2.json
 CORE_PERIOD_PS = 909
 SIGNOFF_NAME = giau_pacd_s2
 SLVT_CAP_PCT = 20
@@ -50,6 +52,23 @@ REPORTS_DIR = build/reports/s2
 else
 $(error VARIANT is empty or s2, not '$(VARIANT)')
 endif
+# Functional ECO of the chosen macro's released layout, with ECO=1: the patches in eco/ are applied to
+# a copy of the RTL and bench in the ECO's own build folder, the patched RTL is synthesized, and the
+# ECO stage takes the released final database onto that netlist. The ECO'd macro has its own sign-off
+# name, configuration and reports, and the released layout is built as before in its own folder.
+ECO ?=
+ifneq ($(ECO),)
+BASE_DIR := build/$(SIGNOFF_NAME)
+BASE_SIGNOFF_NAME := $(SIGNOFF_NAME)
+BASE_RTL_LIST := $(RTL_LIST)
+SIGNOFF_NAME := $(SIGNOFF_NAME)-eco
+RTL_LIST := build/$(SIGNOFF_NAME)/rtl/$(notdir $(RTL_LIST))
+SIGNOFF_CONFIG := signoff/$(BASE_SIGNOFF_NAME)_eco.toml
+SIGNOFF_DEFS := -D base=$(BASE_DIR)
+REPORTS_DIR := $(REPORTS_DIR)-eco
+GRADE_SETTINGS += ECO=1
+endif
+
 # The build folder follows the grade and is never taken from the environment, which a make called
 # from another make's recipe inherits with the caller's folder; BUILD_DIR=... on the command line
 # still sets it
@@ -138,12 +157,48 @@ $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
 
+ifeq ($(ECO),)
 # Fillers, final database, DEF, netlist and SDC
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
+else
+# Patched copies of the RTL and the bench
+ECO_SOURCES = $(BUILD_DIR)/sources.stamp
+$(ECO_SOURCES): FORCE
+	@mkdir -p $(BUILD_DIR)
+	@$(STAMP) $@ --list $(BASE_RTL_LIST) $(BASE_RTL_LIST) $(wildcard tb/*.sv tb/models/*.sv) eco/rtl.patch eco/tb.patch
+
+$(RTL_LIST): $(ECO_SOURCES)
+	rm -rf $(BUILD_DIR)/rtl $(BUILD_DIR)/tb
+	mkdir -p $(BUILD_DIR)/rtl $(BUILD_DIR)/tb
+	cp rtl/*.sv $(BUILD_DIR)/rtl/
+	cp -r tb/. $(BUILD_DIR)/tb/
+	patch --no-backup-if-mismatch -d $(BUILD_DIR) -p1 < eco/rtl.patch
+	patch --no-backup-if-mismatch -d $(BUILD_DIR) -p1 < eco/tb.patch
+	sed 's|^rtl/|$(BUILD_DIR)/rtl/|' $(BASE_RTL_LIST) > $@
+
+$(BUILD_DIR)/1_synth.stamp: $(RTL_LIST)
+
+# The released final database, built by the flow as it stands
+$(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.v: FORCE
+	$(MAKE) --no-print-directory ECO= GRADE=$(GRADE) VARIANT=$(VARIANT) $@
+
+# ECO stage: the patched netlist with the released scan chains and clock gates, then the released
+# database taken onto it
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.def $(BASE_DIR)/6_final.v flow/eco.tcl scripts/eco_netlist.py \
+	    eco/scan_places.txt $(ECO_NETLIST_SCRIPT) flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) \
+	    --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	python3 scripts/eco_netlist.py $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.v --places eco/scan_places.txt \
+	    -o $(BUILD_DIR)/eco_netlist.v 2>&1 | tee $(BUILD_DIR)/eco_netlist.log
+	ECO_BASE_DIR=$(BASE_DIR) ECO_NETLIST=$(BUILD_DIR)/eco_netlist.v ECO_NETLIST_SCRIPT=$(ECO_NETLIST_SCRIPT) \
+	    $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
+endif
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.odb ;
 
@@ -209,7 +264,11 @@ check-views: views
 # The 1g25 grade's LEF pins against the 1g10 grade's, which are release 1.0's: both abstracts are
 # built where they are missing or stale. The derivative's LEF pins against its pin map.
 .PHONY: lef-pins
-ifeq ($(VARIANT),s2)
+ifneq ($(ECO),)
+lef-pins: $(BUILD_DIR)/views/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory ECO= GRADE=$(GRADE) VARIANT=$(VARIANT) $(BASE_DIR)/views/$(DESIGN_NAME).lef
+	python3 scripts/compare_lef_pins.py $(BASE_DIR)/views/$(DESIGN_NAME).lef $<
+else ifeq ($(VARIANT),s2)
 lef-pins: $(BUILD_DIR)/views/$(DESIGN_NAME).lef
 	python3 scripts/compare_lef_pins.py --map $(PIN_SCRIPT) $<
 else
@@ -306,13 +365,21 @@ python-packages:
 # measure. Every target script runs even where one before it fails, and the list of failures ends it.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
-TARGET_SCRIPTS = clock-report metric-loop slvt-share check-floorplan clock-gating ir-paths check-views equiv-final scan-shift \
+ifeq ($(ECO),)
+TARGET_SCRIPTS = clock-report metric-loop unannotated-nets slvt-share check-floorplan clock-gating ir-paths check-views equiv-final scan-shift \
     $(if $(filter 1g25,$(GRADE)),lef-pins) $(if $(filter s2,$(VARIANT)),lef-pins)
-signoff: $(BUILD_DIR)/6_final.gds views python-packages
+else
+# The ECO places no released cell again, so the placement's floorplan check stays with the release
+TARGET_SCRIPTS = clock-report metric-loop unannotated-nets slvt-share clock-gating ir-paths check-views equiv-final scan-shift lef-pins
+ECO_DESIGN = $(BUILD_DIR)/design.json
+$(ECO_DESIGN): $(RTL_LIST) $(DESIGN_JSON) eco/bench_tests.txt scripts/eco_design.py
+	python3 scripts/eco_design.py $(DESIGN_JSON) $(BUILD_DIR) --tests eco/bench_tests.txt -o $@
+endif
+signoff: $(BUILD_DIR)/6_final.gds views python-packages $(ECO_DESIGN)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFS) -D layout=$(BUILD_DIR) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	for target in $(TARGET_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$target GRADE=$(GRADE) VARIANT=$(VARIANT) SCAN_DEF=$(BUILD_DIR)/6_final.def \
+	    $(MAKE) --no-print-directory $$target GRADE=$(GRADE) VARIANT=$(VARIANT) ECO=$(ECO) SCAN_DEF=$(BUILD_DIR)/6_final.def \
 	        REPORT_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef REPORT_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef \
 	        || failed="$$failed $$target"; \
 	done; \

@@ -81,3 +81,57 @@ Thread count
 Detailed routing and global placement give results that depend on the thread
 count. Every run that builds a released layout uses ``THREADS=8``, and CI
 builds its layouts at 8 threads as well.
+
+Functional ECO
+--------------
+
+A change to a released macro's function is made as an ECO on its released
+layout, so that the RTL, bench and stage scripts of the release stay as they
+are and ``make`` still builds the released databases bit for bit. The change
+itself lives in ``eco/``: ``rtl.patch`` and ``tb.patch`` for the RTL and the
+bench, ``bench_tests.txt`` for the bench runs that it adds, and
+``scan_places.txt`` for the chain places of its new flops. ``ECO=1`` selects
+the ECO'd macro of the chosen grade or variant, in a build folder of its own
+(``build/giau_pacd-eco``, ``build/giau_pacd-1g25-eco``,
+``build/giau_pacd_s2-eco``):
+
+==============  =========================  ==========================================
+Step            Output                     What it does
+==============  =========================  ==========================================
+sources         ``rtl/``, ``tb/``          copies of the released RTL and bench with
+                                           the patches applied
+synthesis       ``1_synth.v``              the patched RTL, synthesized as released
+released        the release's              the released flow, built in its own folder
+layout          ``6_final.odb``            as it stands
+ECO netlist     ``eco_netlist.v``          the patched netlist with the released scan
+                                           flops, clock gates and chains, and the new
+                                           flops placed in the chains
+ECO stage       ``6_final.odb``            the released final database taken onto the
+                                           ECO netlist, new cells placed on free
+                                           sites, clocked and routed, rows filled
+==============  =========================  ==========================================
+
+``scripts/eco_netlist.py`` makes the ECO netlist from the patched synthesis.
+Synthesis numbers the inferred clock gates anew, so the script pairs each
+with the released gate that clocks the same flops and keeps every released
+flop on its released gate. Every flop of the layout keeps its scan input's
+source, through the hold buffers that the layout put on the way, and each new
+flop follows the flop that ``scan_places.txt`` names in its chain.
+
+The ECO stage (``flow/eco.tcl``) takes the released final database onto that
+netlist with the layout tool's netlist update, which keeps every cell and
+wire that still serves and proves the rest of the nets equal before it
+changes them. It stops if a register, clock cell, hold buffer or port buffer
+would go. Each new flop is then clocked from the nearest leaf of its own tree
+and takes the scan enable of the nearest released flop. The fillers around
+the new cells are taken out, the new cells are legalized with every released
+cell locked, and the fillers that no new cell covers go back under their
+own names. The stage checks that no released cell moved, repairs hold only
+where a new path misses it, routes the nets of the new cells globally and in
+detail, and fills the rows again. Sign-off's ``frozen`` check then compares
+the result with the released final DEF.
+
+``make ECO=1 signoff`` (with ``GRADE`` or ``VARIANT``) builds the released
+layout if it is missing, the ECO and its views, and runs the ECO's sign-off
+configuration and the target scripts on it. The release's floorplan check is
+left out, because the ECO places no released cell again.

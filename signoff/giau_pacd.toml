@@ -1,14 +1,16 @@
 # Giau-PACD sign-off configuration
 
-# The speed grade, 1g10 by default, sets the sign-off name and the modes' core_clk period:
-# signoff run signoff/giau_pacd.toml -D grade=1g25 -D layout=build/giau_pacd-1g25
+# The speed grade, 1g10 by default, sets the modes' core_clk period, and the name follows it:
+# signoff run signoff/giau_pacd.toml -D grade=1g25 -D name=giau_pacd-1g25 -D layout=build/giau_pacd-1g25
 include = ["signoff/giau_pacd.limits.toml", "signoff/grades/$grade.toml"]
 design = "design.json"
+name = "$name"
 patience = 2
 
 # The build folder; a run on a saved copy of a layout passes -D layout=FOLDER
 [vars]
 grade = "1g10"
+name = "giau_pacd"
 layout = "build/giau_pacd"
 
 [files]

@@ -1,5 +1,4 @@
 # Speed grade 1g10: core_clk at 909 ps (1.1 GHz), release 1.0's grade and the default
-name = "giau_pacd"
 
 [[mode]]
 name = "func"

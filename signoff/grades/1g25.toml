@@ -1,5 +1,4 @@
 # Speed grade 1g25: core_clk at 800 ps (1.25 GHz), the same macro as the 1g10 grade
-name = "giau_pacd-1g25"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,144 @@
+# Giau-PACD 1g25 grade: sign-off configuration of the ECO that keeps the committed mask over a core
+# reset alone
+#
+# The 1g25 grade's limits, with its release configuration's entries below, then the ECO's own: its
+# new crossings, the frozen table against the released final DEF and the ECO's targets.
+# signoff run signoff/giau_pacd-1g25_eco.toml -D layout=build/giau_pacd-1g25-eco \
+#     -D base=build/giau_pacd-1g25
+include = ["signoff/giau_pacd.limits.toml", "signoff/grades/1g25.toml"]
+design = "$layout/design.json"
+name = "giau_pacd-1g25-eco"
+patience = 2
+
+# The ECO's build folder, which holds the patched sources too, and the released layout's
+[vars]
+layout = "build/giau_pacd-1g25-eco"
+base = "build/giau_pacd-1g25"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# SRAMs, with the project's own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[24]", "s_axis_tdata[25]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "bits 31 to 24 of an ingress beat carry no LLR and are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word addressed, and a transfer is told from idle by htrans bit 1 alone (NONSEQ and SEQ act alike)"
+
+# Reset pins, each into its own domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and enters core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.stage1"]
+modes = ["func"]
+reason = "fab_rst_n is asynchronous and enters fab_clk through a two-flop synchronizer"
+
+# Control levels and handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_enable", "u_cdc.request", "u_cdc.acknowledge", "core_rst"]
+reason = "ENABLE, the three handshake requests and acknowledges, and the core reset seen in fab_clk pass two-flop synchronizers"
+
+# Handshake payloads, held while their request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.commit_payload"]
+to = ["u_cdc.staged_mask"]
+reason = "the commit payload is loaded only while request and acknowledge are low and is held until the core has taken it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_counters"]
+to = ["u_ahb.counter", "u_ahb.ahb_hrdata"]
+reason = "the snapshot payload is held from the core's acknowledge until the request falls, and fab_clk takes it on the synchronized acknowledge"
+
+# Bumps at a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS offset by half a pitch
+# both ways. Each feeds the M9 strap of its net nearest to its centre, at most 3 um away.
+[power]
+sources.VDD = [
+    ["M9", 24.16, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 174.16, 25.0], ["M9", 222.16, 25.0],
+    ["M9", 24.16, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 174.16, 75.0], ["M9", 222.16, 75.0],
+    ["M9", 24.16, 125.0], ["M9", 72.16, 125.0], ["M9", 126.16, 125.0], ["M9", 174.16, 125.0], ["M9", 222.16, 125.0],
+]
+sources.VSS = [
+    ["M9", 51.16, 50.0], ["M9", 99.16, 50.0], ["M9", 147.16, 50.0], ["M9", 201.16, 50.0], ["M9", 249.16, 50.0],
+    ["M9", 51.16, 100.0], ["M9", 99.16, 100.0], ["M9", 147.16, 100.0], ["M9", 201.16, 100.0], ["M9", 249.16, 100.0],
+    ["M9", 51.16, 150.0], ["M9", 99.16, 150.0], ["M9", 147.16, 150.0], ["M9", 201.16, 150.0], ["M9", 249.16, 150.0],
+]
+
+# New crossings of the ECO: the core's request for its held mask and the fab domain's note that
+# it holds one, each a control level through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.reload_wait", "u_cdc.mask_held"]
+reason = "the core asks for its held mask after a reset, and learns that one is held, through two-flop synchronizers; a core reset can be shorter than a fab_clk period, so the fab domain cannot see it alone"
+
+# The released layout stays as it was but for the new cells and the wires that they need
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_cdc.fab_rst_held$_DFF_P_", "u_cdc.mask_held$_DFFE_PP_",
+    "u_cdc.reload_wait$_SDFFE_PP1P_", "u_cdc.u_mask_held_sync.stage1$_DFF_P_",
+    "u_cdc.u_mask_held_sync.stage2$_DFF_P_", "u_cdc.u_reload_sync.stage1$_DFF_P_",
+    "u_cdc.u_reload_sync.stage2$_DFF_P_", "_065808_", "_065971_", "_065974_", "_065976_",
+    "_066408_"]
+reason = "the seven flops of the mask reload are new sinks of the clock tree, each on the nearest leaf of its own tree, and no buffer or other sink of the tree changes; the netlist update removed the 5 gates whose function the new gates take over, and no other released cell is removed"
+
+# The ECO's size: the patch adds seven flops and changes the function of nine inputs of released
+# registers (the queue and request bits of the three handshakes, ENABLE, the ingress ready and CONFIG
+# bit 16), and the new flops take four places in the chains. The layout may bring up to three gates
+# and remove one for each of these 13 changed inputs, and each new cell reroutes about four nets. No
+# released cell moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 160
