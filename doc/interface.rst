@@ -275,16 +275,17 @@ This holds for a reset of any length that a ``core_clk`` edge samples.
 Edges are counted from ``core_rst_n`` rising, so that in revision 0 the first
 beat is accepted at the fourth ``core_clk`` edge (the fifth when the rise is
 sampled late). With a held mask, the first beat is accepted no earlier than
-the sixth edge (seventh) and no later than 3 ``fab_clk`` periods and 10
-``core_clk`` periods after the rise, when the source is valid and CTRL.ENABLE
-is 1. After a reset that held ``core_rst_n`` low for 12 ``core_clk`` periods
+the sixth edge (seventh) and no later than the sum of 3 ``fab_clk`` periods
+and 10 ``core_clk`` periods after the rise (16.6 ns in the 1g10 grade), when
+the source is valid and CTRL.ENABLE is 1. After a reset that held ``core_rst_n`` low for 12 ``core_clk`` periods
 or more, the reload request is already waiting and the first beat comes at
 the sixth edge. The first codeword then decodes with the reloaded mask, and
 after a second core reset the bound counts from its rise.
 
-STATUS.COMMIT_BUSY reads 1 while a reload handshake runs, as for a commit.
-STATUS.CORE_RESET may not show a reset shorter than a ``fab_clk`` period,
-which still gets its reload. The counters return to zero in a core reset as
+STATUS.COMMIT_BUSY reads 1 while a reload handshake runs, as for a commit,
+and rises once for each reload, so twice after a second core reset that
+comes during the first reload. STATUS.CORE_RESET may not show a reset
+shorter than a ``fab_clk`` period, which still gets its reload. The counters return to zero in a core reset as
 before.
 
 Fab reset
@@ -327,7 +328,9 @@ CLEAR or SNAP during a reload            independent handshakes, as in revision 
 First AHB access after a core reset      answered as in revision 0; STATUS shows
                                          CORE_RESET, then COMMIT_BUSY while the
                                          reload runs
-First AHB access after a fab reset       as in revision 0
+First AHB access after a fab reset       as in revision 0; while the core is in
+                                         reset too, the capture rule of
+                                         `Power-up`_ applies
 Power-up, both resets                    as revision 0: no mask is held
 =======================================  ============================================
 
@@ -346,7 +349,8 @@ that differ are these.
 =======================================  ==============  ================
 Figure                                   giau_pacd       giau_pacd_s2
 =======================================  ==============  ================
-CONFIG value                             0x00002001      0x00002002
+CONFIG value, revision 0 (release 1.2)   0x00002001      0x00002002
+CONFIG value, revision 1 (release 1.3)   0x00012001      0x00012002
 core_clk cycles of decoding a codeword   741             1,037
 core_clk cycles a codeword, sustained    771             1,037
 Codewords a second at 1.1 GHz            1.427 million   1.061 million
