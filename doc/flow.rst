@@ -122,8 +122,11 @@ The ECO stage (``flow/eco.tcl``) takes the released final database onto that
 netlist with the layout tool's netlist update, which keeps every cell and
 wire that still serves and proves the rest of the nets equal before it
 changes them. It stops if a register, clock cell, hold buffer or port buffer
-would go. Each new flop is then clocked from the nearest leaf of its own tree
-and takes the scan enable of the nearest released flop. The fillers around
+would go. The new cells get twice the drive of synthesis's choice and the
+new gates LVT, because they land on released paths and nets that were
+closed without them. Each new flop is then clocked from the nearest leaf of
+its own tree and takes the scan enable of the nearest released flop of the
+same clock. The fillers around
 the new cells are taken out, the new cells are legalized with every released
 cell locked, and the fillers that no new cell covers go back under their
 own names. The stage checks that no released cell moved, repairs hold only

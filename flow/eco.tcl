@@ -160,20 +160,26 @@ foreach inst $added {
         [expr {$best_distance / 1000.0}] [$nearest getName]]
 }
 
-# Give the new logic gates LVT, since they land on released paths whose slack was spent without them
+# Give the new cells twice the drive, and the new logic gates LVT. They land on released paths whose
+# slack was spent without them, and a new flop can drive a chain neighbour and logic far apart, which
+# took an x1 flop's output to 0.40 ns of slew against the limit of 0.32 ns.
 set swapped 0
 foreach inst $added {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] || ![string match *_ASAP7_75t_R $master_name]} {
+    if {![regexp {^(.*)x1(_ASAP7_75t_)(R|L|SL)$} $master_name -> base suffix vt]} {
         continue
     }
-    set twin [[ord::get_db] findMaster [string range $master_name 0 end-1]L]
-    if {$twin ne "NULL"} {
+    set flavour [expr {[string match SDFH* $master_name] ? $vt : "L"}]
+    set twin [[ord::get_db] findMaster ${base}x2$suffix$flavour]
+    if {$twin eq "NULL"} {
+        set twin [[ord::get_db] findMaster ${base}x1$suffix$flavour]
+    }
+    if {$twin ne "NULL" && [$twin getName] ne $master_name} {
         $inst swapMaster $twin
         incr swapped
     }
 }
-puts "eco: $swapped new gates set to LVT"
+puts "eco: $swapped new cells given more drive or LVT"
 
 # Place new cells on free sites near where they stand, with every other cell locked. The fillers
 # around them are cleared first, and those that no new cell covers go back under their own names.
