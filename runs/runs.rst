@@ -241,3 +241,47 @@ and the reasoning.
      - 0
      - 0
      - 10,766
+   * - :doc:`r14_release_1_3`, derivative ECO, first release run (14a)
+     - f3f3e4a
+     - 2
+     - sign-off, failed on slew at 4 pins of the ECO's new flop's net
+     - 121,787
+     - +24.2 (sign-off)
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 18,670
+   * - :doc:`r14_release_1_3`, derivative ECO release run (14b)
+     - 35df87c
+     - 2
+     - sign-off
+     - 121,787
+     - +24.2 (sign-off)
+     - 0.0
+     - +6.6
+     - 0
+     - 0
+     - 18,670
+   * - :doc:`r14_release_1_3`, 1g10 ECO release run (14c)
+     - 35df87c
+     - 1
+     - sign-off
+     - 61,766
+     - +28.9 (sign-off)
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,522
+   * - :doc:`r14_release_1_3`, 1g25 ECO release run (14d)
+     - 35df87c
+     - 1
+     - sign-off
+     - 63,223
+     - +11.9 (sign-off)
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 10,771

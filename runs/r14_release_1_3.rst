@@ -1,0 +1,204 @@
+Run 14: the mask reload ECO and release 1.3
+===========================================
+
+Release 1.3 revises the three macros of release 1.2 by a functional ECO on
+their released routed databases: after a core reset alone the core gets its
+last committed mask back, and no codeword starts before it is back
+(:doc:`../doc/interface`, section Revision 1). The RTL, bench and stage
+scripts of release 1.2 are unchanged, and the change is ``eco/rtl.patch`` and
+``eco/tb.patch`` on copies in each ECO's build folder. Every run used 8
+layout threads.
+
+Review and patch
+----------------
+
+The proposal went to a review before any patch (:doc:`../doc/design_review`,
+M1 to M5). Its cycle model found that a core reset seen at one edge let the
+first codeword bind the zero mask in every one of 1,419 such resets (M1),
+that a fab reset while the core waited could do the same in 34 to 82 runs of
+3,000 (M2), and that a commit just after a fab reset could load the payload
+under a core acting on a withdrawn request (M3, also in release 1.2). The
+patch took all three fixes: the core reset holds first beats too, ENABLE
+clears a ``fab_clk`` cycle ahead in a fab reset, and no handshake starts in
+the first cycle after one. It adds seven flops to ``pacd_cdc``.
+
+The patched bench, written from the specification, passes at both sizes
+(runs bench_eco and bench_eco_s2, ``signoff --only design,bench``), and its
+new run ``core_reset_reload`` fails on release 1.2's RTL, where the first
+beat comes at the fourth edge with the zero mask and CONFIG reads revision 0.
+One released check changed its stimulus condition: the port monitor after a
+core reset assumed that at least two edges sample the reset, and a reset
+sampled at one edge closes the ports an edge later. For every reset of the
+released runs the check is as before.
+
+ECO stage
+---------
+
+The layout tool's netlist update was tried first on the patched synthesis
+alone. It took the routed design onto it, but turned every scan flop back
+into a plain flop, removed the hold buffers on the scan paths and added 999
+tie cells (13,522 cells removed, 12,080 added). ``scripts/eco_netlist.py``
+therefore gives the patched netlist the released scan flops, chains and
+clock gate enables before the update. Synthesis had numbered 61 clock gates
+anew and moved ``staged_mask[251]`` to the neighbouring gate, which at first
+moved 364 flop clock pins between gates, so the script pairs each gate with
+the released one that clocks the same flops and keeps every released flop on
+its own gate. The update then changed only the patch's logic.
+
+Three more faults were found on the ECO'd layouts and fixed in the stage:
+
+- New flops first took the nearest leaf net that fed a clock gate, an earlier
+  level of the tree, and the core skew at SS rose from 32.0 to 78.5 ps. Only
+  nets that clock flops are leaves now, and a clock gate's own output counts
+  as one where its gated tree has no buffer (the derivative's
+  ``clockgate$_48``).
+- The new fab flops took the scan enable of the nearest flop, which was a core
+  flop, and the 1g25 grade's ``scan_en`` crossing to ``mask_held`` missed its
+  800 ps bound by 21.0 ps. The scan enable now comes from the nearest flop of
+  the same clock.
+- Hold repair at a margin of 0 padded ten released ends that met hold
+  narrowly on the derivative, and its worst setup at SS fell from +16.3 to
+  +4.7 ps, on an SRAM path. The
+  repair now runs at -0.01 ps, so it mends only misses, and none were left.
+  The new gates are set to LVT, which took the 1g25 grade's ingress ready
+  path from +2.6 ps back above the released worst path.
+- The first release run of the derivative (run 14a, below) failed
+  sign-off's ``electrical`` check on four pins: the new x1 flop
+  ``reload_wait`` drove its chain neighbour ``staged_mask[191]`` and two new
+  gates far apart, at 0.402 ns of slew against 0.32 ns at SS. The flow's
+  estimate had not flagged it, and the electrical group had been run on the
+  1g10 ECO alone. The new cells now get twice the drive of synthesis's
+  choice (24 to 29 cells a macro).
+
+=================  ========  ========  ========  ========  =========  =============
+Macro              Added     Removed   Moved     Resized   Rerouted   Setup, hold
+                                                                      at the stage
+=================  ========  ========  ========  ========  =========  =============
+giau_pacd 1g10     28        3         0         0         76         +15.1, +9.4
+giau_pacd 1g25     32        5         0         0         78         +16.4, +7.1
+giau_pacd_s2       29        7         0         0         84         +16.3, +7.7
+=================  ========  ========  ========  ========  =========  =============
+
+The counts are sign-off's ``frozen`` figures (runs eco_fg_giau_pacd,
+eco_fg_giau_pacd-1g25 and eco_fg_giau_pacd_s2). Setup at SS and hold at FF
+are the stage's own figures on extracted parasitics, equal to those of the
+released final stage. The removed cells are gates whose function the new
+gates take over, listed under the frozen table's exceptions.
+
+On the 1g10 ECO, sign-off's groups other than the function group passed
+(runs eco_rest_1g10 and eco_decks_1g10, the latter DRC and LVS after the
+GDS was written again for the final database), and so did the function
+group (run eco_func_1g10). The derivative's function group passed with its
+mutants at 96.7% and 85%, the survivors of release 1.2's draw (run
+eco_func_s2). All nine target scripts passed on the 1g10 ECO. A CI trial
+of the eight ECO steps passed (run ci_eco_trial).
+
+Released layouts
+----------------
+
+The released flow rebuilt all three macros in this work, because the tool
+include file gained the ECO hook. Their final DEFs kept release 1.2's MD5
+sums: ``33bf301c7f7103d8f3b0b54ed9a1d130`` (1g10),
+``d3a00a69498af828fbd393eaa32ad0f1`` (1g25) and
+``4f2d6433328058d6d977f29032c57aa9`` (giau_pacd_s2).
+
+Findings on release 1.2
+-----------------------
+
+The SLVT cost reports of the 1g25 grade and the derivative named their DEF
+and SPEF by absolute paths of the machine on which they were run, because
+the script printed whatever path it was given. The report scripts now name
+every input from the project root and refuse an input outside it. The four
+reports were written again with ``make slvt-cost GRADE=1g25`` and ``make
+slvt-cost VARIANT=s2`` on the release 1.2 layouts and sign-off parasitics of
+runs 13c and 13a, and every figure equals the one committed before. The 1g25
+reports also gain the clock network's power and the SLVT cells' own power,
+which the script has reported since f763e2d. No other committed report or
+document named such a path.
+
+``make unannotated-nets`` lists the drivers that the sign-off SPEF leaves
+out, by class, and fails if a timed path in the functional mode at SS passes
+through any of them. On the release 1.2 layouts they are 459 on both grades
+and 395 on the derivative, and every one drives a net with no load: 384 bank
+SRAM read-data bits (``rd_out[255:192]`` of banks 0 to 5), 64 decision SRAM
+bits on the grades (``rd_out[63:32]``) and 11 input ports that the RTL
+ignores (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``s_axis_tdata[31:24]``). The
+router draws no wire for such a net and the extractor writes no parasitics
+for it, so they are exactly the difference between the DEF's nets and the
+SPEF's. No timing arc leaves them, and no timed path passes through any of
+them. With the parasitics of ``ahb_haddr[2]`` taken out of the 1g10 SPEF,
+the check failed on that net (hold +71.9 ps, setup +352.2 ps), as
+``tests/unannotated_nets_faults.sh`` shows with four other cases. The check
+ran in the functional mode at SS only, and the SS and FF sign-off SPEFs of
+each macro are the same file.
+
+Release runs
+------------
+
+Each run started from a clean clone of its commit with an empty build folder
+and an empty HOME, one sign-off at a time, while the memory in use was
+logged every 30 s. Each first built its released layout and then the ECO.
+
+=====  ==========================================  ===================================  =======  ===========
+Run    Command                                     Verdict                              Time     Memory peak
+=====  ==========================================  ===================================  =======  ===========
+14a    ``make ECO=1 signoff VARIANT=s2 THREADS=8   SIGNOFF FAIL giau_pacd_s2-eco, 27    82 min   see below
+       SIGNOFF_ARGS="-j 4 --record"`` at f3f3e4a   passed, electrical failed (slew at
+                                                   4 pins); stopped in its target
+                                                   scripts
+14b    the same at 35df87c                         SIGNOFF PASS giau_pacd_s2-eco, 28    104 min  36.6 GB
+                                                   passed, goals 14 of 14, all 10
+                                                   target scripts passed
+14c    ``make ECO=1 gds views THREADS=8``, then    SIGNOFF PASS giau_pacd-eco, 28       55 min   27.7 GB
+       ``make ECO=1 signoff THREADS=8              passed, goals 12 of 12, all 10
+       SIGNOFF_ARGS="-j 4 --record"``              target scripts passed
+14d    ``make ECO=1 GRADE=1g25 gds views           SIGNOFF PASS giau_pacd-1g25-eco, 28  23 min     27.7 GB
+       THREADS=8``, then ``make ECO=1 GRADE=1g25   passed, goals 12 of 12, all 10
+       signoff THREADS=8 SIGNOFF_ARGS=--record``   target scripts passed
+=====  ==========================================  ===================================  =======  ===========
+
+The time runs from the start of ``make`` to the end of the last target
+script, and for runs 14c and 14d it adds the build (130 and 152 s), which
+ran during run 14b. The memory peak is the machine's memory in use, with
+other runs beside. Run 14c's sign-off started while run 14b's target
+scripts ran, and run 14d's sign-off started two minutes before run 14c's
+mutant check ended, so two sign-off commands overlapped for those minutes,
+at under 28 GB in all. Run 14a's target scripts were stopped when run 14b
+started its flow. Runs 14b and 14c gave sign-off 4 jobs, and run 14d its
+default, as in release 1.2's runs.
+
+Every run wrote its macro's rows of ``runs/signoff.csv`` (``--record``),
+since no ECO'd macro had any, so the record check was not applicable. In the
+project tree, ``signoff run --only lock`` passed for all six configurations
+(runs lock_1g10_r14, lock_1g25_r14 and lock_*_eco).
+
+In each run the released layout's final DEF had release 1.2's MD5 sum, so
+``make``, ``make GRADE=1g25`` and ``make VARIANT=s2`` still build release
+1.2's layouts bit for bit.
+
+The ECO'd figures against release 1.2's, from sign-off and the target
+reports of each run:
+
+=====================================  ==================  ==================  ==================
+Figure                                 1g10, 13b / 14c     1g25, 13c / 14d     s2, 13a / 14b
+=====================================  ==================  ==================  ==================
+Setup slack at SS                      +28.9 / +28.9 ps    +13.9 / +11.9 ps    +24.2 / +24.2 ps
+Hold slack at FF                       +8.8 / +8.8 ps      +7.8 / +7.8 ps      +5.3 / +6.6 ps
+core_clk insertion SS                  330.6 / 330.6 ps    344.0 / 344.0 ps    306.3 / 306.3 ps
+core_clk skew SS / FF                  30.0 / 30.1,        44.7 / 44.7,        35.4 / 35.4,
+                                       26.8 / 26.8 ps      28.9 / 28.9 ps      21.4 / 21.3 ps
+Metric loop at SS                      +59.2 / +59.2 ps    +37.0 / +37.0 ps    +28.3 / +28.3 ps
+Static IR drop VDD                     1.51 / 1.51%        1.90 / 1.90%        1.21 / 1.21%
+Workload power at SS                   37.80 / 37.80 mW    41.39 / 41.39 mW    48.08 / 48.08 mW
+Synthesized cells                      61,738 / 61,766     63,230 / 63,223     120,923 / 121,787
+Placed cells                           72,422 / 72,447     74,643 / 74,670     138,554 / 138,576
+Mutants, all and control               93%, 85% /          93%, 85% /          96.7%, 85% /
+                                       96.7%, 85%          96.7%, 85%          96.7%, 85%
+=====================================  ==================  ==================  ==================
+
+The synthesized counts are sign-off's count of the synthesis netlist: the
+patched RTL is synthesized whole, so its count moves by more than the
+ECO's 28 to 32 layout cells. The 1g25 grade lost 2.0 ps of setup at SS
+and the derivative gained 1.3 ps of hold at FF. Neither path was looked
+into. Both mutant draws changed with the RTL, and each took two mutants of
+the new logic, which the bench caught.
