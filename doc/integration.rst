@@ -590,6 +590,57 @@ What changes:
 The notes under `Estimates`_ hold for the derivative too, whose SRAMs and
 SRAM models are those of ``giau_pacd``.
 
+Revision 1 of release 1.3
+-------------------------
+
+Release 1.3 revises all three macros by an ECO on their released layouts:
+after a core reset alone the core gets its last committed mask back by
+itself, and no codeword starts with the zero mask (:doc:`interface`, section
+Revision 1). Cell names, ports, pins, clocks, SRAMs and modes are those of
+release 1.2. What changes for a chip that takes the revision is this.
+
+- Reset. You no longer need to commit the mask again after a core reset.
+  With a mask held, the first beat after ``core_rst_n`` rises is accepted at
+  the sixth ``core_clk`` edge at the earliest and within 16.6 ns (1g10) at
+  the latest, against the fourth edge in release 1.2. While no commit has
+  been acknowledged since the fab reset, the timing and the zero mask of
+  release 1.2 stay. A fab reset clears CTRL.ENABLE one ``fab_clk`` cycle
+  earlier than the other registers, and no handshake starts in the first
+  cycle after it, neither of which software can see.
+- Revision register. CONFIG bits 31 to 16 read 1 (0x00012001 in
+  ``giau_pacd``, 0x00012002 in ``giau_pacd_s2``), and 0 in release 1.2.
+  Software that tests CONFIG for equality must mask these bits.
+- Timing views. Write the views from the revised database (``make ECO=1
+  views``, with ``GRADE`` or ``VARIANT``). The ECO adds 28 to 32 cells on a
+  few crossing and control paths. The insertion delays and skews of sign-off
+  are release 1.2's within 0.1 ps, and so are the worst slacks but for two:
+  setup at SS on the 1g25 grade is +11.9 ps against +13.9 ps, and hold at FF
+  on the derivative +6.6 ps against +5.3 ps (``runs/r14_release_1_3.rst``).
+  The abstracts' pins equal release 1.2's (``make ECO=1 lef-pins``).
+- Power. The workload power at SS is that of release 1.2 to 0.01 mW (37.80,
+  41.39 and 48.08 mW). The new flops and gates switch only around resets
+  and commits.
+- Scan. The seven new flops lengthen four chains by one or two flops each
+  (``make ECO=1 scan-shift`` lists every chain), all within 600.
+- Crossings. Two more control levels cross between the clocks, each through
+  a two-flop synchronizer. The constraints already bound every path between
+  the clocks, so the SDC files are unchanged.
+
+The macros of release 1.2 keep a narrow window in which a core that leaves
+reset just after a fab reset can take the mask payload while a commit loads
+it, when the request crossing is more than 0.68 ns slower than the payload's
+(:doc:`design_review`, M3). Revision 1 closes it.
+
+The sign-off parasitics leave out the nets that have a driver and no load:
+the unused upper read-data bits of the bank SRAMs and, at one survivor, of
+the decision SRAMs, and the inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``s_axis_tdata[31:24]``, which the macro ignores. There are 459 such nets in
+``giau_pacd`` at either grade and 395 in ``giau_pacd_s2``, and a timer that
+reads the sign-off SPEF reports their drivers as unannotated. No timed path
+passes through them (``make unannotated-nets``, ``runs/reports/``), so you
+can disregard these warnings. The hand-off SPEF of ``make views`` was not
+checked for the same list.
+
 Estimates
 ---------
 

@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Giau-PACD holds the three macros of release 1.2, each revised
+by one functional ECO on its released layout: after a core reset alone the
+core gets its last committed mask back, and no codeword starts before it is
+back (:doc:`interface`, section Revision 1; CONFIG bits 31 to 16 read 1). The
+design of all three is commit 35df87c, which holds the RTL patch, the bench
+patch, the ECO stage and each ECO'd macro's sign-off configuration. Each
+ECO starts from its macro's frozen release 1.2 layout, which the flow of
+35df87c still builds bit for bit:
+
+==================  ======================  ===================================
+Macro               Design commit           Starts from
+==================  ======================  ===================================
+giau_pacd 1g10      35df87c, ``ECO=1``      release 1.2's layout (run 13b),
+                                            release 1.0's bit for bit
+giau_pacd 1g25      35df87c, ``ECO=1        release 1.2's layout (run 13c),
+                    GRADE=1g25``            release 1.1's bit for bit
+giau_pacd_s2        35df87c, ``ECO=1        release 1.2's layout (run 13a)
+                    VARIANT=s2``
+==================  ======================  ===================================
+
+From a clean checkout of 35df87c with an empty build folder, on 8 threads,
+one sign-off at a time (``runs/r14_release_1_3.rst``):
+
+- ``make ECO=1 signoff VARIANT=s2 THREADS=8 SIGNOFF_ARGS="-j 4 --record"``
+  (run 14b) gave SIGNOFF PASS for ``giau_pacd_s2-eco`` with 28 checks
+  passed, goals 14 of 14 (the locked outline and the ECO's size), and all
+  10 target scripts passed: 104 minutes.
+- ``make ECO=1 gds views``, then ``make ECO=1 signoff THREADS=8
+  SIGNOFF_ARGS="-j 4 --record"`` (run 14c) gave SIGNOFF PASS for
+  ``giau_pacd-eco`` with 28 checks passed, goals 12 of 12, and all 10
+  target scripts passed: 55 minutes.
+- ``make ECO=1 GRADE=1g25 gds views``, then ``make ECO=1 GRADE=1g25 signoff
+  THREADS=8 SIGNOFF_ARGS=--record`` (run 14d) gave SIGNOFF PASS for
+  ``giau_pacd-1g25-eco`` with 28 checks passed, goals 12 of 12, and all 10 target scripts passed: 23 minutes.
+
+A first release run of the derivative at f3f3e4a (run 14a) failed
+sign-off's electrical check, on the slew of a new flop's net. The fix,
+twice the drive for the ECO's new cells, is the last change of 35df87c.
+
+Each run built the released layout first, and its final DEF had release
+1.2's MD5 sum. Each run wrote its macro's rows of ``runs/signoff.csv`` with
+``--record``, since the ECO'd macros had none. Later commits add records and
+documents, and change no input of the flow or of sign-off.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- Revision 1 of the reset behaviour and the revision field of CONFIG, with
+  the review of the change (design review M1 to M5) and its three fixes.
+- ``eco/``: the RTL and bench patches, the bench run that the ECO adds and
+  the chain places of the new flops. ``make ECO=1`` builds, checks and signs
+  off an ECO'd macro in its own build folder, and ``doc/flow.rst`` describes
+  the ECO stage.
+- Each ECO'd macro has its own sign-off configuration with its release
+  limits, a ``[frozen]`` table on the released final DEF (ports, pins, pin
+  order, outline, placement, clock tree and the M8 and M9 grid) and goals
+  on its size.
+- ``make unannotated-nets`` classifies the nets that the sign-off SPEF
+  leaves out, and the report scripts name their inputs from the project
+  root.
+- CI builds each ECO through routing with its routed check, and runs the
+  patched bench at both sizes.
+
+Figures of the three revised macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  =================  =================  =====================
+Figure                               1g10, run 14c      1g25, run 14d      giau_pacd_s2, run 14b
+===================================  =================  =================  =====================
+Setup slack, worst of modes, SS      +28.9 ps           +11.9 ps           +24.2 ps
+Hold slack, worst of modes, FF       +8.8 ps            +7.8 ps            +6.6 ps
+core_clk insertion delay SS / FF     330.6 / 195.2 ps   344.0 / 207.4 ps   306.3 / 189.9 ps
+core_clk skew SS / FF                30.1 / 26.8 ps     44.7 / 28.9 ps     35.4 / 21.3 ps
+Metric loop at SS                    +59.2 ps           +37.0 ps           +28.3 ps
+Static IR drop VDD / VSS             1.51% / 1.53%      1.90% / 1.49%      1.21% / 1.52%
+Workload power at SS                 37.8 mW            41.4 mW            48.1 mW
+Placed cells                         72,447             74,670             138,576
+Cells added, removed, nets rerouted  28, 3, 79          32, 5, 76          29, 7, 77
+Flops behind a clock gate            96.3%              96.3%              96.6%
+Lines, branches covered              99.6%, 99.5%       99.6%, 99.5%       98.9%, 98.9%
+Mutants caught, all and control      96.7%, 85%         96.7%, 85%         96.7%, 85%
+DRC markers, LVS                     0, clean           0, clean           0, clean
+Views against the flat design        300 values, 0 out  300 values, 0 out  300 values, 0 out
+Pins against release 1.2's abstract  0 differences      0 differences      0 differences
+===================================  =================  =================  =====================
+
+Open items and known weaknesses of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fault of design review M3 is closed by the fix, but neither it nor
+  M2 can show in RTL simulation, whose crossings have no delay. Both rest on
+  the review's cycle model, which the project does not keep.
+- Sign-off allows 12 bench runs, and the released bench has 11, so the ECO
+  adds one run that holds all 18 reset cases with one seed. 64 more seeds in
+  Verilator and 120 in Poppy passed while the bench was written, outside
+  sign-off.
+- The locked bench's AHB task fills shared transfer arrays before it takes
+  the bus lock, so two threads that use the bus at once can swap transfers.
+  The ECO's run uses the bus from one thread at a time.
+- The ECO'd layouts carry the open items of 1.2: the derivative's hold
+  margin at FF, the 1g25 grade's thin setup and IR drop, typical-only SRAM
+  views, sampled DRC, equivalence with ``scan_en`` low, and mutant scores
+  that depend on the draw.
+- CI builds the ECOs through routing, but runs the whole sign-off of none
+  of the macros.
+
 Release 1.2
 -----------
 
