@@ -10,12 +10,28 @@ THREADS=${THREADS:-8}
 LANE_CORES=4
 LOGS=build/ci
 RESULTS=$LOGS/results
+# The free space that a run needs in the build folder's file system, in GB
+CI_MIN_FREE_GB=${CI_MIN_FREE_GB:-40}
 rm -rf "$RESULTS"
 mkdir -p "$RESULTS"
 
+# Refuse to start on a file system with less free space than a run writes, since a step that can't
+# write its result would leave the steps that wait for it without an end
+free_kb=$(df -Pk "$LOGS/." 2> /dev/null | awk 'NR == 2 { print $4 }')
+case $free_kb in
+    '' | *[!0-9]*)
+        echo "ci: can't read the free space of $LOGS from df"
+        exit 2
+        ;;
+esac
+if [ $((free_kb / 1048576)) -lt "$CI_MIN_FREE_GB" ]; then
+    echo "ci: $((free_kb / 1048576)) GB free under $LOGS, and a run needs $CI_MIN_FREE_GB GB (CI_MIN_FREE_GB)"
+    exit 2
+fi
+
 steps=()
 lanes=()
-declare -A commands=() needs=() lane_of=() lane_steps=() selected=() forced=() lane_of_pid=()
+declare -A commands=() needs=() lane_of=() lane_steps=() selected=() forced=() lane_of_pid=() unrecorded=()
 
 # Define a step: step NAME NEEDS COMMAND..., with NEEDS a comma list or -
 step() {
@@ -232,6 +248,10 @@ for name in ${CI_FAIL_STEP:+${CI_FAIL_STEP//,/ }}; do
     [ -n "${selected[$name]:-}" ] || { echo "ci: CI_FAIL_STEP names $name, which is no step of this run"; exit 2; }
     forced[$name]=1
 done
+for name in ${CI_FAIL_RECORD:+${CI_FAIL_RECORD//,/ }}; do
+    [ -n "${selected[$name]:-}" ] || { echo "ci: CI_FAIL_RECORD names $name, which is no step of this run"; exit 2; }
+    unrecorded[$name]=1
+done
 
 # List a lane's steps of this run in queue
 queued() {
@@ -280,8 +300,19 @@ say() {
 
 # Record a step's result and print it: finish NAME pass|fail SECONDS [REASON]
 finish() {
-    local name=$1 status=$2 seconds=$3 reason=${4:-} lines
-    echo "$status $seconds" > "$RESULTS/$name.part" && mv "$RESULTS/$name.part" "$RESULTS/$name"
+    local name=$1 status=$2 seconds=$3 reason=${4:-} lines folder=$RESULTS
+    # CI_FAIL_RECORD sends the result to a folder that does not exist, as a full disk would fail it
+    [ -z "${unrecorded[$name]:-}" ] || folder=$RESULTS/missing
+    if ! { echo "$status $seconds" > "$folder/$name.part" && mv "$folder/$name.part" "$folder/$name"; } 2> /dev/null; then
+        say "ci:   FAIL $name ($seconds s), its result ($status) could not be written to $RESULTS"
+        # In a lane, stop the run: the steps that wait for this result would wait for ever
+        if [ "$BASHPID" != "$$" ]; then
+            say "ci: stopping the run, since a result could not be written (is the disk full?)"
+            kill -TERM $$
+            exit 1
+        fi
+        return
+    fi
     if [ "$status" = pass ]; then
         say "ci:   pass $name ($seconds s)"
     elif [ -n "$reason" ]; then
@@ -360,6 +391,7 @@ done
 echo "ci: $count of ${#steps[@]} steps, logs in $LOGS"
 [ -z "${CI_ONLY:-}" ] || echo "ci: CI_ONLY=$CI_ONLY"
 [ -z "${CI_FAIL_STEP:-}" ] || echo "ci: CI_FAIL_STEP=$CI_FAIL_STEP, failing on purpose"
+[ -z "${CI_FAIL_RECORD:-}" ] || echo "ci: CI_FAIL_RECORD=$CI_FAIL_RECORD, failing its record on purpose"
 started=$SECONDS
 for each in "${lanes[@]}"; do
     queued "$each"
@@ -403,6 +435,7 @@ for name in "${steps[@]}"; do
 done
 
 echo "ci: lanes ended after $((SECONDS - started)) s"
+echo "ci: the build folder holds $(du -sh build/. 2> /dev/null | cut -f1), $((free_kb / 1048576)) GB were free at the start"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
