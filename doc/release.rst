@@ -65,7 +65,11 @@ What changed from 1.2
   leaves out, and the report scripts name their inputs from the project
   root.
 - CI builds each ECO through routing with its routed check, and runs the
-  patched bench at both sizes.
+  patched bench at both sizes. It refuses to start on a file system with
+  less than 40 GB free and stops when a step's result can't be written (a
+  full disk ended the first CI run of the release after 10,807 s). A CI
+  trial of be947ba from a fresh clone passed all 51 steps in 1,068 s (run
+  15a).
 
 Figures of the three revised macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -199,6 +199,78 @@ Mutants, all and control               93%, 85% /          93%, 85% /          9
 The synthesized counts are sign-off's count of the synthesis netlist: the
 patched RTL is synthesized whole, so its count moves by more than the
 ECO's 28 to 32 layout cells. The 1g25 grade lost 2.0 ps of setup at SS
-and the derivative gained 1.3 ps of hold at FF. Neither path was looked
-into. Both mutant draws changed with the RTL, and each took two mutants of
-the new logic, which the bench caught.
+and the derivative gained 1.3 ps of hold at FF. Both mutant draws changed
+with the RTL, and each took two mutants of the new logic, which the bench
+caught.
+
+The two changed margins
+-----------------------
+
+The worst paths were read from sign-off's timing reports
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``) of four runs
+in the working build folder, each on a final DEF named by its SHA-256 sum in
+the run's report: two ``--only`` runs with the slack check on the ECO'd
+layouts (eco_elec_giau_pacd-1g25 and eco_elec_giau_pacd_s2, whose setup and
+hold slack equal run 14d's and run 14b's), and two on the released layouts,
+whose DEFs carry release 1.2's MD5 sums (the whole 1g25 sign-off
+giau_pacd-1g25, +13.9 and +7.8 ps, and the derivative's timing run
+s2_timing12e, +24.2 and +5.3 ps). Neither margin moved on a path that the
+ECO touched:
+
+- **1g25 setup, +13.9 to +11.9 ps.** In both layouts the worst path runs
+  from ``m_axis_tready`` through the same six cells to the enable of
+  ``clockgate$_60``. Its data path takes 178.3 and 178.4 ps, and its capture
+  clock arrives at 1,017.1 ps in both. The input delay counts from the mean
+  clock arrival at the registers, taken at the register nearest the mean in
+  every corner (the constraints' port budgets). That register was
+  ``u_leaf_array.g_path[1].u_leaf.l2_q[1]`` at 321.0 ps in release 1.2 and is
+  ``u_banks.g_set[3].g_path[13].value_q[4]`` at 322.9 ps after the ECO. The
+  launch moved 1.9 ps later, and the rest is 0.1 ps of data path. The ECO's
+  flops and the load they put on their leaf nets changed the arrivals that
+  the mean is taken over; which of them moved the choice was not looked
+  into.
+- **Derivative hold, +5.3 to +6.6 ps.** In both layouts the worst path is
+  release 1.2's finding 3, ``scan_in[8]`` through its port buffer and one
+  hold buffer to the SI pin of ``u_leaf_array.g_path[2].u_leaf.sum_a_q[3]``,
+  with the same cells and delays. The reference register for the minimum
+  input delay moved from ``u_trellis.metric[17]`` at 154.2 ps to
+  ``u_trellis.metric[280]`` at 155.5 ps at FF, so the data arrives 1.3 ps
+  later against the same capture clock.
+
+So both figures come from the port budgets' reference register, which the
+ECO moved by one register, and not from a change of the paths.
+
+CI at the landing
+-----------------
+
+CI failed on the landing of fda92e1 after 10,807 s. From the steps'
+last lines: ``No space left on device`` in ``bench_eco``, ``bench_eco_s2``
+and both function sign-offs, and a bench build that failed in
+``units_periph``. The build folder's file system was full. Once a step's
+result file could not be written, the steps that needed it polled for it
+until the run's limit, which is where the 10,807 s went.
+``scripts/ci.sh`` now (commit be947ba):
+
+- refuses to start with less than ``CI_MIN_FREE_GB`` (40 GB) free under
+  the build folder, and fails where ``df`` gives no figure; with
+  ``CI_MIN_FREE_GB=1000`` it stopped at once with exit 2;
+- stops every lane when a result can't be written, and fails each step
+  left without a result. ``CI_FAIL_RECORD=step`` fails a step's record on
+  purpose. With ``CI_ONLY=flow,routed,variant_sources``, ``flow`` forced
+  to fail and its record failed, the run ended in 0.2 s with all three
+  steps failed, where the waiting ``routed`` used to poll without end;
+- prints the build folder's size and the free space at the start.
+
+Run 15a, a CI trial of be947ba: a fresh clone, ``.ci/run`` with an empty
+HOME and build folder at 8 layout threads, alone on the machine. **51
+passed, 0 failed, lanes ended after 1,068 s (17.8 minutes)**, inside the
+30-minute aim. Peak memory in use was 14.2 GB and the build folder grew to
+16.1 GB, logged every 20 s; the 40 GB floor is two and a half times that.
+The trial's six final DEFs had the MD5 sums of the working build's:
+release 1.2's for the released layouts (33bf301c…, d3a00a69…, 4f2d6433…)
+and 685d973a… (1g10), 2e80ea37… (1g25) and fdefd251… (s2) for the ECO'd
+ones. On those three ECO'd DEFs, ``--only`` runs with the slack check in
+the working build gave the setup and hold slack of runs 14c, 14d and 14b:
++28.9 and +8.8 ps (run eco15_1g10, after the trial, with the frozen and
+electrical checks, which passed), +11.9 and +7.8 ps
+(eco_elec_giau_pacd-1g25) and +24.2 and +6.6 ps (eco_elec_giau_pacd_s2).
