@@ -66,7 +66,7 @@ What changed from 1.2
   root.
 - CI builds each ECO through routing with its routed check, and runs the
   patched bench at both sizes. It refuses to start on a file system with
-  less than 40 GB free and stops when a step's result can't be written (a
+  less than 25 GB free and stops when a step's result can't be written (a
   full disk ended the first CI run of the release after 10,807 s). A CI
   trial of be947ba from a fresh clone passed all 51 steps in 1,068 s (run
   15a).

@@ -251,7 +251,7 @@ result file could not be written, the steps that needed it polled for it
 until the run's limit, which is where the 10,807 s went.
 ``scripts/ci.sh`` now (commit be947ba):
 
-- refuses to start with less than ``CI_MIN_FREE_GB`` (40 GB) free under
+- refuses to start with less than ``CI_MIN_FREE_GB`` free under
   the build folder, and fails where ``df`` gives no figure; with
   ``CI_MIN_FREE_GB=1000`` it stopped at once with exit 2;
 - stops every lane when a result can't be written, and fails each step
@@ -264,8 +264,10 @@ until the run's limit, which is where the 10,807 s went.
 Run 15a, a CI trial of be947ba: a fresh clone, ``.ci/run`` with an empty
 HOME and build folder at 8 layout threads, alone on the machine. **51
 passed, 0 failed, lanes ended after 1,068 s (17.8 minutes)**, inside the
-30-minute aim. Peak memory in use was 14.2 GB and the build folder grew to
-16.1 GB, logged every 20 s; the 40 GB floor is two and a half times that.
+30-minute aim. Peak memory in use was 14.2 GB and the clone with its build
+folder grew to 16.1 GB, each logged every 20 to 30 s. The trial ran with a floor of 40 GB; after it
+the floor became 25 GB, one and a half times the trial's clone, so
+that CI does not refuse a file system that would hold a run.
 The trial's six final DEFs had the MD5 sums of the working build's:
 release 1.2's for the released layouts (33bf301c…, d3a00a69…, 4f2d6433…)
 and 685d973a… (1g10), 2e80ea37… (1g25) and fdefd251… (s2) for the ECO'd

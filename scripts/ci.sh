@@ -10,8 +10,9 @@ THREADS=${THREADS:-8}
 LANE_CORES=4
 LOGS=build/ci
 RESULTS=$LOGS/results
-# The free space that a run needs in the build folder's file system, in GB
-CI_MIN_FREE_GB=${CI_MIN_FREE_GB:-40}
+# The free space that a run needs in the build folder's file system, in GB: one and a half times the
+# 16.1 GB that a fresh clone and its build folder held at most in a CI run (run 15a)
+CI_MIN_FREE_GB=${CI_MIN_FREE_GB:-25}
 rm -rf "$RESULTS"
 mkdir -p "$RESULTS"
 
