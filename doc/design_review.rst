@@ -593,10 +593,12 @@ both new crossings are needed, and weighed two simpler schemes.
      - CTRL.ENABLE is cleared one ``fab_clk`` cycle ahead of the held mask,
        when the fab domain's ports close. No flop is added.
      - bench ``core_reset_reload``, fab resets during the reload inside and
-       after the core reset: no first beat until ENABLE is set again. RTL
-       simulation has no synchronizer skew, so the failing order itself
-       was shown only in the review's cycle model, which no longer showed
-       it with the fix
+       after the core reset: no first beat until ENABLE is set again; and
+       ``tests/run_crossing_skew.sh``, whose synchronizer model resolves in
+       two or three edges after a path delay of up to one core period: a
+       copy of the patch without the fix fails in every seed, with 103
+       first beats bound to the zero mask in 24,000 scenarios, and passes
+       with the plain synchronizers
    * - M3
      - A COMMIT in the first ``fab_clk`` cycle after a fab reset loads the
        payload while a core that has just left reset still acts on the
@@ -608,9 +610,11 @@ both new crossings are needed, and weighed two simpler schemes.
      - No handshake starts in the first ``fab_clk`` cycle after a fab reset
        (one flop, ``fab_rst_held``). The macros of release 1.2 keep the
        window, and :doc:`integration` says so.
-     - none in the bench, whose crossings have no path delay; the review's
-       cycle model showed 23 cases in 6,000 runs with delays up to the
-       bound and none with the fix
+     - ``tests/run_crossing_skew.sh``, which also delays each payload bit
+       by up to one core period: a copy of the patch without the fix stages
+       a mix in 95 of 24,000 scenarios and fails in every seed, and passes
+       with the plain synchronizers. The review's cycle model showed 23
+       cases in 6,000 runs and none with the fix
    * - M4
      - Without the core's request (``reload_wait`` into ``fab_clk``), 433
        of 715 short core resets were never seen in ``fab_clk``, no reload
@@ -631,3 +635,28 @@ both new crossings are needed, and weighed two simpler schemes.
      - information
      - The proposal is kept, with the fixes of M1 to M3.
      - none
+   * - M6
+     - Found after release 1.3 by the crossing skew bench, in releases 1.2
+       and 1.3. A core reset that starts while a commit is acknowledged
+       clears the core's acknowledge before the core has seen the request
+       fall. The fab domain then ends the handshake, and a second COMMIT
+       queued behind the first starts one ``fab_clk`` cycle later and
+       loads its payload. A core that leaves reset in the next few
+       ``core_clk`` cycles can still see the first request, take the
+       payload before every bit of it has arrived, and stage a mix of the
+       two masks, which the next first beat binds. It needs payload path
+       delays longer than the time from the load to that core edge, and
+       it shows with synchronizers that always take two edges too.
+     - minor
+     - Open in every released macro. Software avoids it by writing COMMIT
+       only when STATUS.COMMIT_BUSY reads 0, so that no commit is queued
+       (:doc:`integration`, section Revision 1 of release 1.3). A candidate
+       fix, ``tests/cases/eco_fix_m6.patch``, starts no handshake in the
+       first ``fab_clk`` cycle after its request falls (one flop for each
+       request); it is in no macro.
+     - ``tests/run_crossing_skew.sh``: the patched RTL stages a mix in 30
+       of 24,000 scenarios of the kind "core reset at an acknowledge",
+       each bound to one codeword, a listed miss in
+       ``tests/cases/crossing_skew_misses.txt``; none when software waits
+       for COMMIT_BUSY, and none with the candidate fix. The released RTL
+       shows it in 22 scenarios

@@ -631,6 +631,16 @@ reset just after a fab reset can take the mask payload while a commit loads
 it, when the request crossing is more than 0.68 ns slower than the payload's
 (:doc:`design_review`, M3). Revision 1 closes it.
 
+Both releases have a second window, found after release 1.3 by a bench
+that models synchronizer skew and path delays up to one core period
+(:doc:`design_review`, M6). When a core reset starts while a commit is
+being acknowledged and a second COMMIT is queued behind it, the second
+commit starts one ``fab_clk`` cycle after the first ends, and a core that
+leaves reset just then can stage a mix of the two masks and decode one
+codeword with it. To avoid it, write COMMIT only when STATUS.COMMIT_BUSY
+reads 0, so that no commit is ever queued. The bench showed no mix under
+such software in 24,000 scenarios (``tests/run_crossing_skew.sh``).
+
 The sign-off parasitics leave out the nets that have a driver and no load:
 the unused upper read-data bits of the bank SRAMs and, at one survivor, of
 the decision SRAMs, and the inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and

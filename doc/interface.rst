@@ -234,6 +234,11 @@ SNAP while a CLEAR is busy             independent handshakes; the snapshot hold
                                        the counters before or after the clear
 Read of STATUS during any handshake    the current busy bits
 Core reset during a commit handshake   the commit completes after the reset
+Core reset as a commit is              a known fault of releases 1.2 and 1.3: the
+acknowledged, with a second COMMIT     staged mask can take a mix of both masks,
+queued                                 which the next first beat binds (design
+                                       review M6); write COMMIT only when
+                                       STATUS.COMMIT_BUSY reads 0
 Fab reset during a commit handshake    the commit is withdrawn; the staged mask
                                        keeps its old value or takes the whole new
                                        one, never a mix

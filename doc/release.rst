@@ -111,6 +111,11 @@ Open items and known weaknesses of 1.3
   margin at FF, the 1g25 grade's thin setup and IR drop, typical-only SRAM
   views, sampled DRC, equivalence with ``scan_en`` low, and mutant scores
   that depend on the draw.
+- Design review M6, found after the release by a bench that models
+  synchronizer skew, is open in releases 1.2 and 1.3: a core reset that
+  starts while a commit is acknowledged, with a second COMMIT queued, can
+  stage a mix of the two masks for one codeword. Software that writes
+  COMMIT only when STATUS.COMMIT_BUSY reads 0 avoids it.
 - CI builds the ECOs through routing, but runs the whole sign-off of none
   of the macros.
 

@@ -197,6 +197,7 @@ step lef_pins_faults_s2 views_s2 OUT=build/lef_pins_faults_s2 bash tests/lef_pin
 # The ECO of each macro: patched RTL and bench, and the ECO stage on the released final database
 step bench_eco - signoff_function_eco signoff/giau_pacd_eco.toml build/giau_pacd-eco
 step bench_eco_s2 - signoff_function_eco signoff/giau_pacd_s2_eco.toml build/giau_pacd_s2-eco VARIANT=s2
+step crossing_skew - sh tests/run_crossing_skew.sh
 step flow_eco flow make ECO=1 finish THREADS="$THREADS"
 step routed_eco flow_eco python3 scripts/check_routed.py build/giau_pacd-eco/reports/6_final.summary.rpt \
     build/giau_pacd-eco/6_final.log signoff/pending giau_pacd-eco
@@ -209,7 +210,7 @@ step routed_eco_s2 flow_eco_s2 python3 scripts/check_routed.py build/giau_pacd_s
 
 # Lanes, with the serial run's step times
 # Function steps: three lanes of about 660 s, the wide signoff runs after the flows
-lane function_a units_core_a units_periph bench_eco
+lane function_a units_core_a units_periph bench_eco crossing_skew
 lane function_b skid_slot_proof skid_slot_faults bench_other_size signoff_function
 lane function_c model rank_proof rank_proof_faults four_state routed_cases variant_sources \
     pair_order_proof pair_order_faults units_core_b signoff_function_s2 bench_eco_s2
