@@ -276,3 +276,65 @@ the working build gave the setup and hold slack of runs 14c, 14d and 14b:
 +28.9 and +8.8 ps (run eco15_1g10, after the trial, with the frozen and
 electrical checks, which passed), +11.9 and +7.8 ps
 (eco_elec_giau_pacd-1g25) and +24.2 and +6.6 ps (eco_elec_giau_pacd_s2).
+
+Crossing skew bench
+-------------------
+
+RTL simulation gives every two-flop synchronizer exactly two edges and every
+crossing wire no delay, so the sign-off bench could not show the faults of
+design review M2 and M3. ``tests/run_crossing_skew.sh`` runs the mask
+reload's units (``pacd_ahb``, ``pacd_cdc`` and ``pacd_ingress``, with the
+top's reset synchronizers) under a model of ``pacd_sync`` that delays each
+input change by up to one core period (909 ps, the constraints' bound) and
+then passes it in two or three edges at random, half of them late. Each bit
+of the commit payload gets its own delay of up to one core period too. Six
+kinds of scenario, with random clock phases and an always-valid stream,
+are checked from the specification at every first beat, every channel
+load and every change of the staged mask.
+
+Run 15b, at a7f32f5, 8 seeds of 3,000 scenarios for each build, 67 s:
+
+=======================================  ===========================================
+Build                                    Result
+=======================================  ===========================================
+Patched RTL, skew model                  30 of 24,000 failed, all "core reset at an
+                                         acknowledge" (design review M6), a listed
+                                         miss in every seed
+Patched RTL, plain synchronizers         0 of 24,000
+Patched RTL, skew model, every COMMIT    0 of 24,000 (about 255 commits a seed
+after COMMIT_BUSY reads 0                dropped while COMMIT_BUSY stayed 1)
+Patched RTL with the candidate fix of    0 of 24,000
+M6, skew model
+Without the fix of M2, skew model        209 failed, 103 of them in "fab reset
+                                         during the reload", in 8 of 8 seeds
+Without the fix of M2, plain             0 of 24,000
+Without the fix of M3, skew model        118 failed, 95 of them in "commit after a
+                                         fab reset", in 8 of 8 seeds
+Without the fix of M3, plain             0 of 24,000
+Wrong reference (``+break``)             fails, as it must
+Released RTL, skew model                 69 failed: 47 in "commit after a fab
+                                         reset" (M3) and 22 in "core reset at an
+                                         acknowledge" (M6), judged by revision 0's
+                                         rules
+=======================================  ===========================================
+
+In each of the 30 failures a core reset cleared the acknowledge of commit A
+about 4 ns after the core raised it. The fab domain saw the acknowledge for
+one cycle and dropped A's request, and commit B, queued behind it, started
+in the next cycle and loaded its payload. The core left reset 0.8 ns later,
+still saw A's request, took the payload before all of B's bits had arrived,
+and staged a mix (seed 1, scenario 2155: 110 bits set, first beat bound at
+494,773.948 ns). Each failure binds one codeword. With synchronizers that
+always take two edges, the path delays alone gave 3 of 24,000 (run late0,
+``+late_percent=0``). The fault copies' and the candidate fix's patches are
+in ``tests/cases/``, and the listed miss in
+``tests/cases/crossing_skew_misses.txt``. The script fails where a listed
+miss is not seen, where a failure falls outside the listed kinds, and where
+the list is missing, which was tried with a wrong list, an empty one and a
+missing one.
+
+The bench also ran by hand in the project's simulator at two seeds, where a
+seed's draws differ from Verilator's: the patched RTL failed only in the
+same kind, and the copy without M3's fix in "commit after a fab reset".
+The candidate fix was not reviewed, synthesized or placed, and no released
+macro has it.
