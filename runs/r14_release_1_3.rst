@@ -277,6 +277,11 @@ the working build gave the setup and hold slack of runs 14c, 14d and 14b:
 electrical checks, which passed), +11.9 and +7.8 ps
 (eco_elec_giau_pacd-1g25) and +24.2 and +6.6 ps (eco_elec_giau_pacd_s2).
 
+Run 15c, the same trial of dd67d8a with the crossing skew bench in CI
+(below): 52 passed, 0 failed, lanes ended after 1,111 s (18.5 minutes), at
+13.6 GB of memory and 16.2 GB of clone and build folder, with the same six
+MD5 sums. The crossing skew step took 83 s.
+
 Crossing skew bench
 -------------------
 
