@@ -343,3 +343,14 @@ seed's draws differ from Verilator's: the patched RTL failed only in the
 same kind, and the copy without M3's fix in "commit after a fab reset".
 The candidate fix was not reviewed, synthesized or placed, and no released
 macro has it.
+
+Two of the bench's rules are its own, since the specification gives no
+figure for them. A first beat may still be accepted up to 10 ns after the
+fab edge that clears CTRL.ENABLE in a fab reset. And the reload's bound on
+the first beat, three ``fab_clk`` plus ten ``core_clk`` periods (16.6 ns at
+1g10), counts two edges for each synchronizer. The bench kept that bound
+with path delays alone (worst 16.21 ns), but with late resolution it
+exceeded it (worst 20.6 ns) and allows one more edge at each of the three
+crossings on the reload's path (20.9 ns). The interface's bound therefore
+holds only where every synchronizer resolves in two edges, which it does
+not state.
