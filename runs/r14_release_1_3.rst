@@ -348,9 +348,10 @@ Two of the bench's rules are its own, since the specification gives no
 figure for them. A first beat may still be accepted up to 10 ns after the
 fab edge that clears CTRL.ENABLE in a fab reset. And the reload's bound on
 the first beat, three ``fab_clk`` plus ten ``core_clk`` periods (16.6 ns at
-1g10), counts two edges for each synchronizer. The bench kept that bound
-with path delays alone (worst 16.21 ns), but with late resolution it
-exceeded it (worst 20.6 ns) and allows one more edge at each of the three
-crossings on the reload's path (20.9 ns). The interface's bound therefore
+1g10), counts two edges for each synchronizer. The patched RTL kept that
+bound with path delays alone (worst 16.07 ns, run late0), but with half of
+the changes resolving late it exceeded it (worst 20.46 ns, run 15b), so
+the bench allows one more edge at each of the three crossings on the
+reload's path (20.9 ns). The interface's bound therefore
 holds only where every synchronizer resolves in two edges, which it does
 not state.
