@@ -601,7 +601,8 @@ release 1.2. What changes for a chip that takes the revision is this.
 
 - Reset. You no longer need to commit the mask again after a core reset.
   With a mask held, the first beat after ``core_rst_n`` rises is accepted at
-  the sixth ``core_clk`` edge at the earliest and within 16.6 ns (1g10) at
+  the sixth ``core_clk`` edge at the earliest and within 16.6 ns (1g10, or
+  20.9 ns where synchronizers resolve late) at
   the latest, against the fourth edge in release 1.2. While no commit has
   been acknowledged since the fab reset, the timing and the zero mask of
   release 1.2 stay. A fab reset clears CTRL.ENABLE one ``fab_clk`` cycle

@@ -282,7 +282,11 @@ beat is accepted at the fourth ``core_clk`` edge (the fifth when the rise is
 sampled late). With a held mask, the first beat is accepted no earlier than
 the sixth edge (seventh) and no later than the sum of 3 ``fab_clk`` periods
 and 10 ``core_clk`` periods after the rise (16.6 ns in the 1g10 grade), when
-the source is valid and CTRL.ENABLE is 1. After a reset that held ``core_rst_n`` low for 12 ``core_clk`` periods
+the source is valid and CTRL.ENABLE is 1. The bound counts two edges at each
+synchronizer. Where a synchronizer's first stage resolves an edge late, each
+of the three crossings on the reload's path can add one edge of its clock,
+up to 20.9 ns in the 1g10 grade (20.46 ns seen in the crossing skew bench,
+``tests/run_crossing_skew.sh``). After a reset that held ``core_rst_n`` low for 12 ``core_clk`` periods
 or more, the reload request is already waiting and the first beat comes at
 the sixth edge. The first codeword then decodes with the reloaded mask, and
 after a second core reset the bound counts from its rise.
