@@ -352,6 +352,5 @@ the first beat, three ``fab_clk`` plus ten ``core_clk`` periods (16.6 ns at
 bound with path delays alone (worst 16.07 ns, run late0), but with half of
 the changes resolving late it exceeded it (worst 20.46 ns, run 15b), so
 the bench allows one more edge at each of the three crossings on the
-reload's path (20.9 ns). The interface's bound therefore
-holds only where every synchronizer resolves in two edges, which it does
-not state.
+reload's path (20.9 ns). The interface's section Revision 1 now gives
+both figures.
