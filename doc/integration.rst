@@ -262,20 +262,26 @@ Pin         Domain    At the ports, with the other domain running
 core_rst_n  core_clk  ``s_axis_tready`` and ``m_axis_tvalid`` fall at most three
                       ``core_clk`` edges after the pin falls, and a word offered
                       on the egress is dropped. After the pin rises the ingress
-                      takes a beat from the fourth edge on, as the first beat of
-                      a new codeword. The AHB slave keeps answering, and
+                      takes the first beat of a new codeword from the fourth
+                      edge on, or from the sixth while a mask is held (`Revision
+                      1 of release 1.3`_). The AHB slave keeps answering, and
                       STATUS.CORE_RESET shows the reset.
 fab_rst_n   fab_clk   The AHB registers return to their reset values. A transfer
-                      whose address phase arrives during the reset is held with
-                      ``ahb_hreadyout`` low until the domain leaves reset and is
-                      then answered with ERROR. With no transfer pending,
+                      whose address phase arrives during the reset, up to the
+                      second ``fab_clk`` edge after the pin rises, has no
+                      effect and is answered with ERROR, whatever the core
+                      reset does. It is held with ``ahb_hreadyout`` low until
+                      the domain leaves reset, or for one cycle while the core
+                      is in reset too. With no transfer pending,
                       ``ahb_hreadyout`` stays high. The streams keep running.
 ==========  ========  ==========================================================
 
-After a core reset the staged mask is all frozen, so software must commit
-the mask again. At power-up both resets are active, and the bus master must
-not address the slave before ``fab_rst_n`` has risen. The full rules are in
-:doc:`interface`, section Resets.
+After a core reset the core takes its last committed mask back by itself
+while the fab domain holds one (`Revision 1 of release 1.3`_). With no mask
+held the staged mask is all frozen, and software must commit the mask. At
+power-up both resets must be active together for at least 8 ``fab_clk``
+cycles, and the bus master must not address the slave before ``fab_rst_n``
+has risen. The full rules are in :doc:`interface`, section Resets.
 
 Scan
 ----
@@ -595,9 +601,10 @@ Revision 1 of release 1.3
 
 Release 1.3 revises all three macros by an ECO on their released layouts:
 after a core reset alone the core gets its last committed mask back by
-itself, and no codeword starts with the zero mask (:doc:`interface`, section
-Revision 1). Cell names, ports, pins, clocks, SRAMs and modes are those of
-release 1.2. What changes for a chip that takes the revision is this.
+itself, and, once a commit has been acknowledged since the fab reset, no
+codeword starts with the zero mask (:doc:`interface`, section Revision 1).
+Cell names, ports, pins, clocks, SRAMs and modes are those of release 1.2.
+What changes for a chip that takes the revision is this.
 
 - Reset. You no longer need to commit the mask again after a core reset.
   With a mask held, the first beat after ``core_rst_n`` rises is accepted at

@@ -8,7 +8,8 @@ registers, and the outcome wherever two requests can meet on one register or
 resource. The decoding rule itself is in :doc:`specification`. The
 two-survivor derivative ``giau_pacd_s2`` has the same ports, registers and
 rules, and the few figures that differ in it are given in
-`Two-survivor derivative`_.
+`Two-survivor derivative`_. The page describes the macros of release 1.4
+(revision 2), and :doc:`release` lists where earlier revisions differ.
 
 Ports
 -----
@@ -57,7 +58,9 @@ Beat ``b`` (0 to 63) of a codeword carries the channel LLRs ``4b`` to
 ``s_axis_tlast`` must be high on beat 63 and low on every other beat. A
 ``tlast`` on an earlier beat, or a beat 63 without ``tlast``, is a framing
 error. The codeword is then dropped, FRAME_ERRORS counts one, and the next
-beat starts a new codeword.
+beat starts a new codeword. FRAME_ERRORS counts it when the ingress takes the
+offending beat from its skid buffer, where a first beat waits while both
+buffers are full.
 
 The ingress holds two codewords in its ping-pong buffers. ``s_axis_tready``
 is low while both are full and while the core is in reset. While ENABLE is 0
@@ -81,8 +84,14 @@ Throughput
 ----------
 
 With both streams always ready, the decoder delivers one codeword every
-771 ``core_clk`` cycles (1,037 in ``giau_pacd_s2``). The first codeword's
-output starts about 1,520 cycles after its last input beat.
+771 ``core_clk`` cycles (1,037 in ``giau_pacd_s2``). The egress walks the
+codeword one position a cycle and sends a word when it is full, so the first
+output depends on the mask. For a codeword into an empty block, with both
+streams ready, the first egress word comes 1,327 + p cycles after the last
+input beat (1,623 + p in ``giau_pacd_s2``). Here p is the position of the
+information bit that completes the first word: the 32nd information bit, the
+last one when K is below 32, and 0 when K is 0. With every position
+information that is 1,358 cycles, and with position 255 alone 1,582.
 
 Registers
 ---------
@@ -127,10 +136,11 @@ Bit    Name      Access  Function
 Bits 3 to 1 read as zero, and writing 0 to them does nothing. Bits 31 to 4
 of CTRL and STATUS, and bits 7 to 2 of CONFIG, read as zero.
 CONFIG bits 15 to 8 read 32, the number of scan chains, and bits 1 and 0
-read 1 in ``giau_pacd`` and 2 in ``giau_pacd_s2``. CONFIG bits 31 to 16 hold
-the revision of the macro: 0 in the macros of release 1.2 and 1 in those of
-release 1.3, which reload the staged mask after a core reset (`Revision 1:
-mask reload after a core reset`_).
+read SURV, the survivors per state (1 in ``giau_pacd``, 2 in
+``giau_pacd_s2``). CONFIG bits 31 to 16 hold the revision of the macro: 0 in
+the macros of release 1.2, 1 in those of release 1.3, which reload the staged
+mask after a core reset (`Revision 1: mask reload after a core reset`_), and
+2 in those of release 1.4.
 
 STATUS fields:
 
@@ -152,9 +162,12 @@ queued, one deep, and a second one while one is queued is merged with it.
 
 * COMMIT samples MASK0 to MASK7 into the handshake payload when its handshake
   starts, so a mask write before that moment is included and one after it is
-  not. The core copies the payload into its staged mask when it sees the
-  request. The staged mask is bound to the next codeword whose first beat is
-  accepted after that, and to every later one until the next commit.
+  not. With no commit busy, the handshake starts at the end of the COMMIT
+  write's own data phase, so a MASKn write in the transfer before it is
+  included and one in the next transfer is not. The core copies the payload
+  into its staged mask when it sees the request. The staged mask is bound to
+  the next codeword whose first beat is accepted after that, and to every
+  later one until the next commit.
 * CLEAR sets the three core counters to zero when the core sees the request.
   An event in the same core cycle as the clear is lost.
 * SNAP copies the three core counters into the payload when the core sees the
@@ -183,12 +196,14 @@ mask returns to all frozen (zero), and the core counters to zero. After
 edge on, as the first beat of a new codeword.
 
 The fab_clk domain keeps running. Its registers keep their values, and a
-commit, clear or snapshot in progress completes once the core leaves reset.
+commit, clear or snapshot in progress completes. One that the core had not
+yet acknowledged completes once the core leaves reset, and an acknowledge
+given before the reset stays until the core sees its request fall.
 STATUS.CORE_RESET shows the core reset. In revision 0 (release 1.2) you must
 commit the mask again after a core reset before the decoder can use it.
-Revision 1 (release 1.3) gives the core back its last committed mask by
-itself, and holds the first beat until it is back (`Revision 1: mask reload
-after a core reset`_).
+Revision 1 and later give the core back its last committed mask by itself,
+and hold the first beat until it is back (`Revision 1: mask reload after a
+core reset`_).
 
 Fab reset alone
 ~~~~~~~~~~~~~~~
@@ -200,21 +215,25 @@ register has no reset. The core keeps decoding with its staged mask.
 
 The slave captures an address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ or
 SEQ, ``ahb_hready`` high) even while the fab domain is in reset, in flops
-without reset. The data phase of such a transfer is held with
-``ahb_hreadyout`` low until the domain leaves reset, and is then answered
-with an ERROR response and has no effect. While no transfer is pending,
-``ahb_hreadyout`` is high, in reset too.
+without reset. Such a transfer has no effect and is answered with the
+two-cycle ERROR response. Its data phase is held with ``ahb_hreadyout`` low
+until the fab domain leaves reset, or, while STATUS.CORE_RESET shows a
+core reset too, for one cycle before the ERROR response. The rule holds for every order
+of the two resets. The fab domain leaves reset at the second ``fab_clk``
+edge after ``fab_rst_n`` rises, so an address phase sampled at the first or
+second edge is answered ERROR, and the slave answers normally from the third
+edge on. While no transfer is pending, ``ahb_hreadyout`` is high, in reset
+too, and a read in reset returns zero.
 
 Power-up
 ~~~~~~~~
 
-At power-up both resets are active. The capture flops are cleared while both
-domains are in reset, as seen in fab_clk, so a random power-up value never
-becomes a transfer. A transfer captured while only fab_rst_n is active is
-kept and answered as above. A transfer whose address phase falls while both
-domains are in reset is dropped and completes OKAY with no effect, so the
-bus master must not issue transfers to the slave before fab_rst_n has
-risen at power-up.
+At power-up both resets must be active together, with both clocks running,
+for at least 8 ``fab_clk`` cycles. The capture flops have no reset, and a
+random power-up value in them is answered and drained in that time, so it
+never becomes a response to a transfer. The bus master must not address the
+slave before ``fab_rst_n`` has risen. It may start once it has risen, and a
+transfer in the first two ``fab_clk`` cycles is answered ERROR as above.
 
 Requests that meet
 ------------------
@@ -234,11 +253,10 @@ SNAP while a CLEAR is busy             independent handshakes; the snapshot hold
                                        the counters before or after the clear
 Read of STATUS during any handshake    the current busy bits
 Core reset during a commit handshake   the commit completes after the reset
-Core reset as a commit is              a known fault of releases 1.2 and 1.3: the
-acknowledged, with a second COMMIT     staged mask can take a mix of both masks,
-queued                                 which the next first beat binds (design
-                                       review M6); write COMMIT only when
-                                       STATUS.COMMIT_BUSY reads 0
+Core reset as a commit is              the queued commit starts once the core
+acknowledged, with a second COMMIT     has seen the first request fall; the
+queued                                 staged mask holds the whole payload of
+                                       one commit or reload, never a mix
 Fab reset during a commit handshake    the commit is withdrawn; the staged mask
                                        keeps its old value or takes the whole new
                                        one, never a mix
@@ -247,10 +265,9 @@ Fab reset during a commit handshake    the commit is withdrawn; the staged mask
 Revision 1: mask reload after a core reset
 ------------------------------------------
 
-The macros of release 1.3 (CONFIG bits 31 to 16 read 1) change what a core
-reset alone does to the staged mask. Everything else on this page holds for
-both revisions. The change is an ECO on the released layouts, and it adds no
-port, clock, SRAM or mode.
+The macros of revision 1 and later (CONFIG bits 31 to 16 read 1 or more)
+change what a core reset alone does to the staged mask. The change is an ECO
+on the layouts of release 1.2, and it adds no port, clock, SRAM or mode.
 
 Held mask
 ~~~~~~~~~
@@ -313,14 +330,17 @@ Outcomes
 ~~~~~~~~
 
 =======================================  ============================================
-Case                                     Outcome in revision 1
+Case                                     Outcome in revision 1 and later
 =======================================  ============================================
 Core reset alone, mask held              the core gets the last committed mask back;
                                          the first beat waits for it
 Core reset alone, no commit since the    as revision 0: the staged mask is zero and
 fab reset                                the first beat comes at the fourth edge
 Core reset during a commit handshake     the commit completes after the reset, and
-                                         its mask is the one the core takes
+                                         its mask is the one the core takes; with
+                                         no mask held, a first beat before the
+                                         commit completes binds the zero mask, as
+                                         in revision 0
 COMMIT while a reload runs               queued; it starts when the reload is
                                          complete and samples MASKn then
 COMMIT in the fab cycle a reload would   the commit starts instead, samples MASKn,
@@ -337,9 +357,11 @@ CLEAR or SNAP during a reload            independent handshakes, as in revision 
 First AHB access after a core reset      answered as in revision 0; STATUS shows
                                          CORE_RESET, then COMMIT_BUSY while the
                                          reload runs
-First AHB access after a fab reset       as in revision 0; while the core is in
-                                         reset too, the capture rule of
-                                         `Power-up`_ applies
+First AHB access after a fab reset       answered ERROR up to the second
+                                         ``fab_clk`` edge after ``fab_rst_n``
+                                         rises and normally from the third,
+                                         whatever the core reset does
+                                         (`Fab reset alone`_)
 Power-up, both resets                    as revision 0: no mask is held
 =======================================  ============================================
 
@@ -360,6 +382,7 @@ Figure                                   giau_pacd       giau_pacd_s2
 =======================================  ==============  ================
 CONFIG value, revision 0 (release 1.2)   0x00002001      0x00002002
 CONFIG value, revision 1 (release 1.3)   0x00012001      0x00012002
+CONFIG value, revision 2 (release 1.4)   0x00022001      0x00022002
 core_clk cycles of decoding a codeword   741             1,037
 core_clk cycles a codeword, sustained    771             1,037
 Codewords a second at 1.1 GHz            1.427 million   1.061 million
@@ -374,5 +397,5 @@ ingress therefore accepts on average the 64 beats of one codeword in every
 1,037 cycles, and ``s_axis_tready`` is low for the remaining cycles.
 
 The traceback and the egress take as many cycles as in ``giau_pacd``. The
-first codeword's output therefore starts about 296 cycles later than in
+first codeword's output therefore starts 296 cycles later than in
 ``giau_pacd``, the difference in decoding.
