@@ -266,14 +266,16 @@ core_rst_n  core_clk  ``s_axis_tready`` and ``m_axis_tvalid`` fall at most three
                       edge on, or from the sixth while a mask is held (`Revision
                       1 of release 1.3`_). The AHB slave keeps answering, and
                       STATUS.CORE_RESET shows the reset.
-fab_rst_n   fab_clk   The AHB registers return to their reset values. A transfer
-                      whose address phase arrives during the reset, up to the
-                      second ``fab_clk`` edge after the pin rises, has no
-                      effect and is answered with ERROR, whatever the core
-                      reset does. It is held with ``ahb_hreadyout`` low until
-                      the domain leaves reset, or for one cycle while the core
-                      is in reset too. With no transfer pending,
-                      ``ahb_hreadyout`` stays high. The streams keep running.
+fab_rst_n   fab_clk   The pin must stay low for at least 8 ``fab_clk`` cycles.
+                      The AHB registers return to their reset values. A
+                      transfer whose address phase is sampled from the third
+                      ``fab_clk`` edge after the pin falls to the second after
+                      it rises has no effect and is answered with ERROR,
+                      whatever the core reset does. It is held with
+                      ``ahb_hreadyout`` low until the domain leaves reset, or
+                      for one cycle while the core is in reset too. With no
+                      transfer pending, ``ahb_hreadyout`` stays high. The
+                      streams keep running.
 ==========  ========  ==========================================================
 
 After a core reset the core takes its last committed mask back by itself
@@ -639,15 +641,12 @@ reset just after a fab reset can take the mask payload while a commit loads
 it, when the request crossing is more than 0.68 ns slower than the payload's
 (:doc:`design_review`, M3). Revision 1 closes it.
 
-Both releases have a second window, found after release 1.3 by a bench
-that models synchronizer skew and path delays up to one core period
-(:doc:`design_review`, M6). When a core reset starts while a commit is
-being acknowledged and a second COMMIT is queued behind it, the second
-commit starts one ``fab_clk`` cycle after the first ends, and a core that
-leaves reset just then can stage a mix of the two masks and decode one
-codeword with it. To avoid it, write COMMIT only when STATUS.COMMIT_BUSY
-reads 0, so that no commit is ever queued. The bench showed no mix under
-such software in 24,000 scenarios (``tests/run_crossing_skew.sh``).
+Releases 1.2 and 1.3 have a second window (:doc:`design_review`, M6). When
+a core reset starts while a commit or a reload is being acknowledged and a
+COMMIT is queued behind it, a core that leaves reset just then can stage a
+mix of the two masks and decode one codeword with it. No software rule
+avoids it in release 1.3, because the reload starts without software.
+Revision 2 closes it (`Revision 2 of release 1.4`_).
 
 The sign-off parasitics leave out the nets that have a driver and no load:
 the unused upper read-data bits of the bank SRAMs and, at one survivor, of

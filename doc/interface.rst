@@ -213,17 +213,22 @@ dropped. A handshake already in progress is withdrawn: the core sees the
 request fall, finishes its side, and the payload stays stable because its
 register has no reset. The core keeps decoding with its staged mask.
 
-The slave captures an address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ or
-SEQ, ``ahb_hready`` high) even while the fab domain is in reset, in flops
-without reset. Such a transfer has no effect and is answered with the
-two-cycle ERROR response. Its data phase is held with ``ahb_hreadyout`` low
-until the fab domain leaves reset, or, while STATUS.CORE_RESET shows a
-core reset too, for one cycle before the ERROR response. The rule holds for every order
-of the two resets. The fab domain leaves reset at the second ``fab_clk``
-edge after ``fab_rst_n`` rises, so an address phase sampled at the first or
-second edge is answered ERROR, and the slave answers normally from the third
-edge on. While no transfer is pending, ``ahb_hreadyout`` is high, in reset
-too, and a read in reset returns zero.
+``fab_rst_n`` must stay low for at least 8 ``fab_clk`` cycles. The slave's
+port is closed to address phases sampled from the third ``fab_clk`` edge
+after ``fab_rst_n`` falls to the second edge after it rises, each bound one
+edge later when the synchronizer resolves the change late. The slave
+captures an address phase (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ,
+``ahb_hready`` high) while its port is closed too, in flops without reset.
+Such a transfer has no effect and is answered with the two-cycle ERROR
+response, in every order of the two resets. Its data phase is held with
+``ahb_hreadyout`` low until the port reopens, or, while STATUS.CORE_RESET
+shows a core reset too, for one cycle before the ERROR response. So an
+address phase sampled at the first or second ``fab_clk`` edge after
+``fab_rst_n`` rises is answered ERROR, and the slave answers normally from
+the third edge on (the fourth when the rise is resolved late). A transfer
+sampled before the port closes completes normally, and the reset then clears
+what it wrote. While no transfer is pending, ``ahb_hreadyout`` is high, in
+reset too, and a read in reset returns zero.
 
 Power-up
 ~~~~~~~~
@@ -309,8 +314,8 @@ the sixth edge. The first codeword then decodes with the reloaded mask, and
 after a second core reset the bound counts from its rise.
 
 STATUS.COMMIT_BUSY reads 1 while a reload handshake runs, as for a commit,
-and rises once for each reload, so twice after a second core reset that
-comes during the first reload. STATUS.CORE_RESET may not show a reset
+and rises once for each reload, so up to twice after a second core reset
+that comes during the first reload. STATUS.CORE_RESET may not show a reset
 shorter than a ``fab_clk`` period, which still gets its reload. The counters return to zero in a core reset as
 before.
 
@@ -359,7 +364,8 @@ First AHB access after a core reset      answered as in revision 0; STATUS shows
                                          reload runs
 First AHB access after a fab reset       answered ERROR up to the second
                                          ``fab_clk`` edge after ``fab_rst_n``
-                                         rises and normally from the third,
+                                         rises and normally from the third (the
+                                         fourth when the rise is resolved late),
                                          whatever the core reset does
                                          (`Fab reset alone`_)
 Power-up, both resets                    as revision 0: no mask is held

@@ -531,6 +531,34 @@ a mask is held, or it would wait without end after a fab reset. The
 existing bound of one core period covers both crossings, since the
 constraints bound every path between the clocks.
 
+Resets against handshakes and transfers (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.4 adds no flop. It changes three rules.
+
+* A core reset never clears an acknowledge. While the core is in reset an
+  acknowledge can fall, when its request is seen to fall, but cannot rise.
+  The fab domain therefore starts no handshake of a kind while the core
+  still sees the last request of that kind, and never loads the commit
+  payload under a core that is about to take it.
+* After a core reset the core takes the commit payload while it sees a
+  commit request, whether it has acknowledged that request or not. The
+  payload holds until the acknowledge falls, so this gives back at once the
+  mask of a handshake that the reset cut off, and ``reload_wait`` falls
+  with it.
+* The AHB slave answers a transfer captured while its port is closed with
+  the two-cycle ERROR response, after holding it until the port reopens,
+  or at once while ``core_reset_seen`` is set. A random power-up value of
+  the unreset capture flops drains the same way while both resets are
+  active, so the slave needs no clear of its data phase and never answers a
+  transfer in reset with OKAY.
+
+The rules assume ``fab_rst_n`` low for at least 8 ``fab_clk`` cycles, and
+both resets together for as long at power-up (:doc:`interface`, section
+Resets). A shorter fab reset pulse can let a transfer complete just before
+the port closes and then clear its effect, and can let the acknowledge of a
+withdrawn request end the next handshake of its kind.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
