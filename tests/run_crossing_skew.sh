@@ -7,12 +7,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build="${UNIT_BUILD:-$root/build}/crossing_skew"
 bench="$root/tests/unit/skew"
 seeds="${CROSSING_SKEW_SEEDS:-1 2 3 4 5 6 7 8}"
-misses_file="${CROSSING_SKEW_MISSES:-tests/cases/crossing_skew_misses.txt}"
 scenarios=3000
 jobs=4
 passed=0
 failures=0
-misses=0
 started=$(date +%s)
 
 cd "$root" || exit 1
@@ -22,18 +20,13 @@ report() {
   echo "run_crossing_skew: $1"
 }
 
-if [ ! -f "$misses_file" ]; then
-  report "the list of known misses $misses_file is missing"
-  exit 1
-fi
-
 # Scenario kinds, in the order of the bench's failure counts
-kinds="core reset alone|commit near a core reset|fab reset during the reload|commit after a fab reset|fab reset during a commit|core reset at an acknowledge"
+kinds="core reset alone|commit near a core reset|fab reset during the reload|commit after a fab reset|fab reset during a commit|core reset at an acknowledge|core reset at a reload acknowledge|snapshot after a fab reset"
 kind_name() {
   echo "$kinds" | cut -d '|' -f "$(($1 + 1))"
 }
 
-# Copy the RTL, apply the ECO and then any fault patch
+# Copy the RTL and apply the patches in order
 write_rtl() {
   name=$1
   shift
@@ -126,47 +119,20 @@ sum_of_kind() {
   echo "$sum"
 }
 
-# Kinds listed as known misses of a run
-listed_kinds() {
-  sed -n "s/^$1|\([0-9]\)|.*/\1/p" "$misses_file"
-}
-
-# Judge the runs that must pass. A seed whose failures all fall in the run's listed kinds is a listed
-# miss, never a pass, and a listed kind that no seed fails in is an error, so the list stays true.
+# Judge the runs that must pass, where any failed scenario fails the seed
 judge_passing() {
   run=$1
-  listed=$(listed_kinds "$run")
   for seed in $seeds; do
     log="$build/$run.seed$seed.log"
     count=$(failed "$log")
     if grep -q '^crossing_skew: PASS' "$log"; then
       report "$run seed $seed passed, $count of $scenarios scenarios failed"
       passed=$((passed + 1))
-      continue
-    fi
-    unlisted=${count:-unknown}
-    for kind in $listed; do
-      of_kind=$(failed_of_kind "$log" "$kind")
-      [ -n "$of_kind" ] && [ "$unlisted" != unknown ] && unlisted=$((unlisted - of_kind))
-    done
-    if [ "$unlisted" = 0 ] && grep -q '^crossing_skew: 0 errors outside the scenarios$' "$log"; then
-      report "$run seed $seed has the listed miss: $count of $scenarios scenarios failed, all in listed kinds"
-      grep '^crossing_skew: scenario .* failed' "$log" | head -1
-      misses=$((misses + 1))
     else
       report "$run seed $seed FAILED, ${count:-an unknown number} of $scenarios scenarios failed, see $log"
       grep '^crossing_skew: failed scenarios by kind' "$log"
       grep '^crossing_skew: scenario .* failed' "$log" | head -3
       failures=$((failures + 1))
-    fi
-  done
-  for kind in $listed; do
-    sum=$(sum_of_kind "$run" "$kind")
-    if [ "$sum" = unknown ] || [ "$sum" -eq 0 ]; then
-      report "$run: the listed miss in '$(kind_name "$kind")' was not seen ($sum failed), so the list is wrong"
-      failures=$((failures + 1))
-    else
-      report "$run: listed miss, $sum of $runs scenarios failed in '$(kind_name "$kind")'"
     fi
   done
 }
@@ -195,47 +161,160 @@ judge_fault() {
   done
 }
 
+# Snapshot figures of one log: checked, mixed, stale, stuck busy and withdrawn
+snapshot_figures() {
+  sed -n 's/^crossing_skew: \([0-9]*\) snapshots checked, \([0-9]*\) mixed, \([0-9]*\) stale, \([0-9]*\) with busy bits stuck, \([0-9]*\) withdrawn by a fab reset.*/\1 \2 \3 \4 \5/p' "$1" | tail -1
+}
+
+# Core resets left while a withdrawn commit could still be seen: count, masks taken, latest and bound in ns
+withdrawn_figures() {
+  sed -n 's/^crossing_skew: \([0-9]*\) core resets left while a withdrawn commit could still be seen, \([0-9]*\) took its mask, the latest \([0-9.]*\) ns after the fab reset (bound \([0-9.]*\) ns)$/\1 \2 \3 \4/p' "$1" | tail -1
+}
+
+# Worst timed first beat after a reload and its bound, in ns
+first_beat_figures() {
+  sed -n 's/^crossing_skew: [0-9]* first beats checked, .* timed (worst \([0-9.]*\) ns, bound \([0-9.]*\) ns)$/\1 \2/p' "$1" | tail -1
+}
+
+larger() {
+  awk -v a="$1" -v b="$2" 'BEGIN { print (a + 0 > b + 0) ? a : b }'
+}
+
 seed_count=$(echo $seeds | wc -w)
 runs=$((seed_count * scenarios))
 
 report "write the RTL copies"
-write_rtl patched eco/rtl.patch
-write_rtl no_m2 eco/rtl.patch tests/cases/eco_without_m2.patch
-write_rtl no_m3 eco/rtl.patch tests/cases/eco_without_m3.patch
-write_rtl fix_m6 eco/rtl.patch tests/cases/eco_fix_m6.patch
+write_rtl revision2 eco/rtl.patch eco/revision2/rtl.patch
+write_rtl revision1 eco/rtl.patch
+write_rtl no_m2 eco/rtl.patch eco/revision2/rtl.patch tests/cases/eco_without_m2.patch
+write_rtl no_m3 eco/rtl.patch eco/revision2/rtl.patch tests/cases/eco_without_m3.patch
 
 report "build eight benches, four at a time"
-build_bench skew_patched "$build/rtl_patched/rtl" skew
+build_bench skew_revision2 "$build/rtl_revision2/rtl" skew
+build_bench skew_revision1 "$build/rtl_revision1/rtl" skew
 build_bench skew_no_m2 "$build/rtl_no_m2/rtl" skew
 build_bench skew_no_m3 "$build/rtl_no_m3/rtl" skew
-build_bench skew_released rtl skew
 wait
-build_bench zero_patched "$build/rtl_patched/rtl" zero
+build_bench zero_revision2 "$build/rtl_revision2/rtl" zero
 build_bench zero_no_m2 "$build/rtl_no_m2/rtl" zero
 build_bench zero_no_m3 "$build/rtl_no_m3/rtl" zero
-build_bench skew_fix_m6 "$build/rtl_fix_m6/rtl" skew
+build_bench skew_released rtl skew
 wait
 
-# Patched RTL, with and without the skew model
+# Revision 2, with and without the skew model, and under software that never queues a commit
 for model in skew zero; do
-  name=${model}_patched
+  name=${model}_revision2
   if built "$name"; then
-    report "patched RTL, $model synchronizers, $seed_count seeds of $scenarios scenarios"
+    report "revision 2, $model synchronizers, $seed_count seeds of $scenarios scenarios"
     run_seeds "$name" "$name"
     judge_passing "$name"
   fi
 done
-
-# Patched RTL under software that never queues a commit, and with the candidate fix of M6
-if built skew_patched; then
-  report "patched RTL, skew synchronizers, every COMMIT after COMMIT_BUSY reads 0"
-  run_seeds skew_patched skew_patched_idle +commit_when_idle
-  judge_passing skew_patched_idle
+if built skew_revision2; then
+  report "revision 2, skew synchronizers, every COMMIT after COMMIT_BUSY reads 0"
+  run_seeds skew_revision2 skew_revision2_idle +commit_when_idle
+  judge_passing skew_revision2_idle
 fi
-if built skew_fix_m6; then
-  report "patched RTL with the candidate fix of M6, skew synchronizers"
-  run_seeds skew_fix_m6 skew_fix_m6
-  judge_passing skew_fix_m6
+
+# Snapshot, withdrawn commit and first-beat figures of the revision 2 runs within the specification
+for run in skew_revision2 zero_revision2 skew_revision2_idle; do
+  [ -f "$build/$run.seed$(echo $seeds | cut -d ' ' -f 1).log" ] || continue
+  checked=0
+  mixed=0
+  stale=0
+  releases=0
+  taken=0
+  latest=0.000
+  withdrawn_bound=unknown
+  worst_beat=0.000
+  beat_bound=unknown
+  for seed in $seeds; do
+    log="$build/$run.seed$seed.log"
+    figures=$(snapshot_figures "$log")
+    if [ -z "$figures" ]; then
+      report "$run seed $seed has no snapshot figures, see $log"
+      failures=$((failures + 1))
+    else
+      set -- $figures
+      checked=$((checked + $1))
+      mixed=$((mixed + $2))
+      stale=$((stale + $3))
+    fi
+
+    figures=$(withdrawn_figures "$log")
+    if [ -z "$figures" ]; then
+      report "$run seed $seed has no withdrawn commit figures, see $log"
+      failures=$((failures + 1))
+    else
+      set -- $figures
+      releases=$((releases + $1))
+      taken=$((taken + $2))
+      latest=$(larger "$3" "$latest")
+      withdrawn_bound=$4
+    fi
+
+    figures=$(first_beat_figures "$log")
+    if [ -z "$figures" ]; then
+      report "$run seed $seed has no first-beat figures, see $log"
+      failures=$((failures + 1))
+    else
+      set -- $figures
+      worst_beat=$(larger "$1" "$worst_beat")
+      beat_bound=$2
+    fi
+  done
+  report "$run: $checked snapshots checked in '$(kind_name 7)', $mixed mixed, $stale stale"
+  report "$run: $releases core resets left while a withdrawn commit could still be seen, $taken took its mask, the latest $latest ns after the fab reset (bound $withdrawn_bound ns)"
+  report "$run: worst timed first beat $worst_beat ns after core_rst_n rose (bound $beat_bound ns)"
+done
+
+# Revision 2 with fab reset pulses of 0.3 to 7.5 ns, under the 8 fab_clk cycles required, which must
+# give at least one mixed snapshot
+if built skew_revision2; then
+  report "revision 2, skew synchronizers, short fab reset pulses, which must mix a snapshot in '$(kind_name 7)'"
+  run_seeds skew_revision2 skew_revision2_short +short_fab_reset
+  judge_fault skew_revision2_short 7
+  mixed_total=0
+  stale_total=0
+  complete=1
+  for seed in $seeds; do
+    log="$build/skew_revision2_short.seed$seed.log"
+    figures=$(snapshot_figures "$log")
+    if [ -z "$figures" ]; then
+      report "skew_revision2_short seed $seed has no snapshot figures, see $log"
+      complete=0
+      continue
+    fi
+    set -- $figures
+    mixed_total=$((mixed_total + $2))
+    stale_total=$((stale_total + $3))
+    report "skew_revision2_short seed $seed: $(failed_of_kind "$log" 7) failed in '$(kind_name 7)', $2 mixed and $3 stale of $1 snapshots, $4 with busy bits stuck"
+  done
+  summary="$total of $runs scenarios failed, $aimed of them in '$(kind_name 7)', in $seeds_failed of $seed_count seeds, $mixed_total mixed and $stale_total stale snapshots"
+  if [ "$complete" -eq 1 ] && [ "$mixed_total" -gt 0 ]; then
+    report "skew_revision2_short failed as it must: $summary"
+    grep -h 'mixed snapshot' "$build"/skew_revision2_short.seed*.log | head -1
+    passed=$((passed + 1))
+  else
+    report "skew_revision2_short FAILED to mix a snapshot: $summary"
+    failures=$((failures + 1))
+  fi
+fi
+
+# Revision 1, which must stage a mix where a second core reset cuts a reload's acknowledge short
+if built skew_revision1; then
+  report "revision 1, skew synchronizers, which must fail in '$(kind_name 6)'"
+  run_seeds skew_revision1 skew_revision1
+  judge_fault skew_revision1 6
+  summary="$total of $runs scenarios failed, $aimed of them in '$(kind_name 6)', in $seeds_failed of $seed_count seeds, $(sum_of_kind skew_revision1 5) in '$(kind_name 5)' and $(sum_of_kind skew_revision1 7) in '$(kind_name 7)'"
+  if [ "$seeds_failed" -eq "$seed_count" ]; then
+    report "skew_revision1 failed as it must: $summary"
+    grep -h "^crossing_skew: scenario .* ($(kind_name 6)) failed" "$build"/skew_revision1.seed*.log | head -1
+    passed=$((passed + 1))
+  else
+    report "skew_revision1 FAILED to show the fault in every seed: $summary"
+    failures=$((failures + 1))
+  fi
 fi
 
 # Fault copies, which the skew model must show and which the zero-skew synchronizers are not expected to
@@ -248,12 +327,12 @@ for fault in m2 m3; do
   for model in skew zero; do
     name=${model}_no_$fault
     built "$name" || continue
-    report "patched RTL without the fix of $(echo $fault | tr m M), $model synchronizers"
+    report "revision 2 without the fix of $(echo $fault | tr m M), $model synchronizers"
     run_seeds "$name" "$name"
     judge_fault "$name" $kind
     summary="$total of $runs scenarios failed, $aimed of them in '$(kind_name $kind)', in $seeds_failed of $seed_count seeds"
     if [ $model = skew ]; then
-      summary="$summary (the patched RTL: $(sum_of_kind skew_patched $kind) in that kind)"
+      summary="$summary (revision 2: $(sum_of_kind skew_revision2 $kind) in that kind)"
     fi
     if [ $model = zero ]; then
       if [ "$seeds_failed" -eq 0 ]; then
@@ -271,19 +350,19 @@ for fault in m2 m3; do
   done
 done
 
-# A wrong reference, reloading the zero mask, must fail on the patched RTL
-if [ -f "$build/zero_patched.built" ]; then
-  log="$build/zero_patched.break.log"
-  "$build/zero_patched/bench" +verilator+rand+reset+2 +seed=1 +scenarios=200 +break > "$log" 2>&1
+# A wrong reference, reloading the zero mask, must fail on revision 2
+if [ -f "$build/zero_revision2.built" ]; then
+  log="$build/zero_revision2.break.log"
+  "$build/zero_revision2/bench" +verilator+rand+reset+2 +seed=1 +scenarios=200 +break > "$log" 2>&1
   if grep -q '^crossing_skew: PASS' "$log"; then
-    report "zero_patched with a broken reference PASSED, the bench checks nothing"
+    report "zero_revision2 with a broken reference PASSED, the bench checks nothing"
     failures=$((failures + 1))
   elif grep -q 'first beat binds' "$log"; then
-    report "zero_patched with a broken reference failed as it must"
+    report "zero_revision2 with a broken reference failed as it must"
     grep -m 1 'ERROR' "$log"
     passed=$((passed + 1))
   else
-    report "zero_patched with a broken reference ended without a mismatch, see $log"
+    report "zero_revision2 with a broken reference ended without a mismatch, see $log"
     failures=$((failures + 1))
   fi
 fi
@@ -294,7 +373,7 @@ if built skew_released; then
   run_seeds skew_released skew_released
   total=0
   line=""
-  for kind in 0 1 2 3 4 5; do
+  for kind in 0 1 2 3 4 5 6 7; do
     sum=$(sum_of_kind skew_released $kind)
     if [ "$sum" = unknown ]; then
       report "released RTL: a log has no summary, see $build/skew_released.seed*.log"
@@ -309,7 +388,7 @@ if built skew_released; then
 fi
 
 report "took $(($(date +%s) - started)) s"
-report "$passed passed, $failures failed, $misses with a listed miss"
+report "$passed passed, $failures failed"
 if [ "$failures" -eq 0 ]; then
   exit 0
 fi

@@ -21,6 +21,11 @@ module tb_crossing_skew;
   // crossing's bound, three edges of a synchronizer that resolves late and the ingress's two registers
   localparam realtime ENABLE_SETTLE = 10.0;
 
+  // The core can still see a commit request that a fab reset withdrew this long after the fab domain
+  // sees the reset: two fab_clk edges until the request falls, then the crossing's bound and three
+  // edges of a synchronizer that resolves late
+  localparam realtime WITHDRAWN_SETTLE = 2 * FAB_PERIOD + 4 * CORE_PERIOD;
+
   // Held mask, as far as the model knows
   localparam int HELD_NONE = 0;
   localparam int HELD_MAYBE = 1;
@@ -74,6 +79,9 @@ module tb_crossing_skew;
   logic [255:0] staged_mask;
   logic         frame_error;
   logic         parity_error;
+  logic         codeword_event = 1'b0;
+  logic         frame_event = 1'b0;
+  logic         parity_event = 1'b0;
 
   logic [31:0]  s_axis_tdata = '0;
   logic         s_axis_tvalid = 1'b0;
@@ -145,9 +153,9 @@ module tb_crossing_skew;
     .rst             (core_rst),
     .enable          (core_enable),
     .staged_mask     (staged_mask),
-    .codeword_done   (1'b0),
-    .frame_error     (frame_error),
-    .parity_error    (parity_error)
+    .codeword_done   (codeword_event),
+    .frame_error     (frame_event),
+    .parity_error    (parity_event)
   );
 
   pacd_ingress u_ingress (
@@ -178,6 +186,8 @@ module tb_crossing_skew;
   longint unsigned source_state;
   longint unsigned channel_state;
   longint unsigned payload_state;
+  longint unsigned event_state;
+  longint unsigned snapshot_state;
 
   function automatic longint unsigned next_random(ref longint unsigned state);
     state ^= state >> 12;
@@ -278,6 +288,12 @@ module tb_crossing_skew;
   realtime fab_reset_time = -1.0e6;
   bit held_rule = 1'b0;
   int reset_fab_resets = 0;
+  realtime withdrawn_until[mask_t];
+  mask_t released[$];
+  realtime release_after = 0.0;
+  int withdrawn_releases = 0;
+  int withdrawn_taken = 0;
+  realtime latest_taken = 0.0;
 
   function automatic bit contains(const ref mask_t set[$], input mask_t value);
     foreach (set[k]) begin
@@ -377,13 +393,14 @@ module tb_crossing_skew;
     end
   endfunction
 
-  // A core reset clears the staged mask, and revision 1 reloads a held mask before the next first beat
+  // A core reset clears the staged mask, and revisions 1 and 2 reload a held mask before the next first beat
   function automatic void note_core_reset();
     core_resets++;
     reset_fab_resets = fab_resets;
     zero_possible = 1'b1;
+    released.delete();
     // Take the revision 0 rule under +break, a wrong reference that must fail
-    held_rule = revision == 1 && held_state == HELD_YES && !break_check;
+    held_rule = revision >= 1 && held_state == HELD_YES && !break_check;
     if (held_rule) begin
       allowed = held_set;
       add_all(allowed, outstanding);
@@ -396,11 +413,49 @@ module tb_crossing_skew;
     end
   endfunction
 
+  // Allow the mask of a commit that a fab reset withdrew after a core reset too, where the core leaves
+  // the reset while it can still see the request. The core then takes the payload, whose register has
+  // no reset and still holds that whole mask.
+  function automatic void note_withdrawn(mask_t value, realtime deadline);
+    if (!withdrawn_until.exists(value) || withdrawn_until[value] < deadline) begin
+      withdrawn_until[value] = deadline;
+    end
+  endfunction
+
+  function automatic void note_core_release();
+    released.delete();
+    foreach (withdrawn_until[value]) begin
+      if ($realtime <= withdrawn_until[value] + 0.001) begin
+        add_to(allowed, value);
+        released.push_back(value);
+      end
+    end
+    if (released.size() > 0) begin
+      withdrawn_releases++;
+      release_after = $realtime - fab_reset_time;
+    end
+  endfunction
+
   // A fab reset withdraws the handshakes, forgets the held mask and clears the registers
   function automatic void note_fab_reset();
+    mask_t expired[$];
     fab_resets++;
     fab_reset_time = $realtime;
     add_all(allowed, outstanding);
+
+    // Drop the withdrawn commits of earlier resets
+    foreach (withdrawn_until[value]) begin
+      if (withdrawn_until[value] < $realtime) begin
+        expired.push_back(value);
+      end
+    end
+    foreach (expired[k]) begin
+      withdrawn_until.delete(expired[k]);
+    end
+    foreach (outstanding[k]) begin
+      note_withdrawn(outstanding[k], $realtime + WITHDRAWN_SETTLE);
+    end
+    released.delete();
     outstanding.delete();
     commit_open = 1'b0;
     held_state = HELD_NONE;
@@ -421,6 +476,7 @@ module tb_crossing_skew;
   // after its own path delay, and the bench writes back the bits that the core sampled before they
   // arrived
   int payload_races = 0;
+  int snapshot_races = 0;
 `ifdef CROSSING_SKEW
   localparam bit SKEW = 1'b1;
   int unsigned bound_ps = 909;
@@ -463,6 +519,49 @@ module tb_crossing_skew;
       end
     end
   end
+
+  // Give the snapshot payload the same skew on its way to the fab registers
+  realtime snapshot_arrival[96];
+  logic [95:0] snapshot_now;
+  logic [95:0] snapshot_before;
+
+  initial begin
+    foreach (snapshot_arrival[b]) begin
+      snapshot_arrival[b] = 0.0;
+    end
+    #0.002;
+    snapshot_now = u_cdc.snap_counters;
+    snapshot_before = snapshot_now;
+  end
+
+  always @(u_cdc.snap_counters) begin
+    logic [95:0] value;
+    value = u_cdc.snap_counters;
+    for (int b = 0; b < 96; b++) begin
+      if (value[b] !== snapshot_now[b]) begin
+        snapshot_before[b] = snapshot_now[b];
+        snapshot_arrival[b] = $realtime + real'(next_random(snapshot_state) % longint'(bound_ps + 1)) * 1ps;
+      end
+    end
+    snapshot_now = value;
+  end
+
+  always @(posedge fab_clk) begin
+    logic [95:0] captured;
+    if (snap_load && !fab_rst) begin
+      captured = snapshot_now;
+      for (int b = 0; b < 96; b++) begin
+        if ($realtime < snapshot_arrival[b]) begin
+          captured[b] = snapshot_before[b];
+        end
+      end
+      if (captured !== snapshot_now) begin
+        snapshot_races++;
+        #0.01;
+        u_ahb.counter = captured;
+      end
+    end
+  end
 `else
   localparam bit SKEW = 1'b0;
 `endif
@@ -478,7 +577,86 @@ module tb_crossing_skew;
       if (!legal.exists(staged_mask)) begin
         fail($sformatf("staged mask holds %s, a mix of committed masks", describe(staged_mask)));
       end
+      if (staged_mask != ZERO && contains(released, staged_mask)) begin
+        withdrawn_taken++;
+        if (release_after > latest_taken) begin
+          latest_taken = release_after;
+        end
+        released.delete();
+      end
     end
+  end
+
+  // Whole payloads the staged mask may hold while a reload meets a second core reset: zero, the reload's
+  // payload and the mask of the COMMIT queued behind it
+  bit reload_check = 1'b0;
+  mask_t reload_payloads[$];
+  mask_t reload_checked = '0;
+
+  always @(negedge core_clk) begin
+    if (reload_check && staged_mask != reload_checked) begin
+      reload_checked = staged_mask;
+      if (!contains(reload_payloads, staged_mask)) begin
+        fail($sformatf("staged mask holds %s, not the whole payload of the reload or of the queued commit",
+            describe(staged_mask)));
+      end
+    end
+  end
+
+  // Note the start of the reload, the COMMIT queued behind it and where the second reset meets it
+  bit reload_watch = 1'b0;
+  bit reload_started = 1'b0;
+  bit queue_watch = 1'b0;
+  bit second_reset_armed = 1'b0;
+  bit second_reset_before = 1'b0;
+  int core_edges = 0;
+  int acknowledge_edge = -1;
+  realtime acknowledge_time = 0.0;
+  realtime second_fall_time = 0.0;
+  int reload_idle_reads = 0;
+  int reload_queued_commits = 0;
+  int reload_falls_before = 0;
+  int reload_falls_after = 0;
+  int reload_resets_before = 0;
+  int reload_resets_after = 0;
+  int reload_resets_late = 0;
+
+  always @(posedge commit_busy) begin
+    if (reload_watch) begin
+      reload_watch = 1'b0;
+      reload_started = 1'b1;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (queue_watch && commit_request) begin
+      queue_watch = 1'b0;
+      if (commit_busy) begin
+        reload_queued_commits++;
+      end
+    end
+  end
+
+  // Count the second reset's first core edge from the edge that acknowledges the reload, or would have
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (reload_check && acknowledge_edge < 0 && u_cdc.request_seen[0] && !core_rst) begin
+      acknowledge_edge = core_edges;
+      acknowledge_time = $realtime;
+    end
+    if (second_reset_armed && core_rst && !second_reset_before) begin
+      second_reset_armed = 1'b0;
+      if (acknowledge_edge < 0) begin
+        reload_resets_before++;
+      end
+      else if (core_edges - acknowledge_edge <= 4) begin
+        reload_resets_after++;
+      end
+      else begin
+        reload_resets_late++;
+      end
+    end
+    second_reset_before = core_rst;
   end
 
   // Drive the stream, always valid, with one codeword in ten cut short
@@ -559,7 +737,7 @@ module tb_crossing_skew;
   always @(posedge core_rst_n) begin
     rise_time = $realtime;
     rise_edges = 0;
-    rise_alone = revision == 1 && held_state == HELD_YES && !commit_open && enable_written && !fab_close
+    rise_alone = revision >= 1 && held_state == HELD_YES && !commit_open && enable_written && !fab_close
         && $realtime > fab_reset_time + 50.0;
     rise_commits = commits;
     rise_fab_resets = fab_resets;
@@ -573,6 +751,12 @@ module tb_crossing_skew;
     end
     if (!enable_written && $realtime > enable_off_deadline) begin
       fail("first beat accepted while CTRL.ENABLE is 0");
+    end
+
+    // Bind one whole payload, and never zero while a mask is held
+    if (reload_check && (!contains(reload_payloads, bound) || (revision >= 1 && bound == ZERO))) begin
+      fail($sformatf("first beat binds %s, not the whole payload of the reload or of the queued commit",
+          describe(bound)));
     end
 
     // Time the first beat after a core reset. A fab reset since then forgets the held mask, and the
@@ -631,6 +815,9 @@ module tb_crossing_skew;
       loaded.delete();
       after_reset = 1'b1;
     end
+    else if (core_rst_before) begin
+      note_core_release();
+    end
     core_rst_before = core_rst;
 
     if (s_axis_tvalid && s_axis_tready) begin
@@ -652,6 +839,7 @@ module tb_crossing_skew;
   // Bus master
   int first_cycle_commits = 0;
   bit commit_when_idle = 1'b0;
+  bit write_clean = 1'b0;
 
   task automatic access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
                         output bit clean);
@@ -690,6 +878,7 @@ module tb_crossing_skew;
 
     // Queue no commit behind another where software waits for COMMIT_BUSY first. Such software drops
     // the commit where COMMIT_BUSY stays 1, as it does while the core is held in reset.
+    write_clean = 1'b0;
     if (commit_when_idle && address == CTRL && data[1]) begin
       wait_commit_idle(clean);
       if (!clean) begin
@@ -699,10 +888,12 @@ module tb_crossing_skew;
     end
     image_before = image;
     access(1'b1, address, data, unused, clean);
+    write_clean = clean;
     if (!clean) begin
       if (address == CTRL && data[1]) begin
         legal[image_before] = 1'b1;
         add_to(allowed, image_before);
+        note_withdrawn(image_before, fab_reset_time + WITHDRAWN_SETTLE);
       end
       return;
     end
@@ -796,8 +987,8 @@ module tb_crossing_skew;
   endtask
 
   // Scenarios
-  int kind_counts[6];
-  int kind_failures[6];
+  int kind_counts[8];
+  int kind_failures[8];
   int waiting_fab_resets = 0;
 
   // Core reset in mid-traffic, sometimes one edge long, sometimes twice, with mask writes that are
@@ -962,6 +1153,94 @@ module tb_crossing_skew;
     #(random_time(20.0, 60.0));
   endtask
 
+  // Second core reset as the core acknowledges a reload. Software read STATUS just before the reload
+  // started, saw COMMIT_BUSY at 0 and wrote MASKn and COMMIT, so the COMMIT is queued behind the reload.
+  task automatic core_reset_at_reload_acknowledge();
+    logic [31:0] status;
+    bit clean;
+    bit idle;
+    bit long_first;
+    mask_t queued;
+    int commits_before;
+
+    // Allow zero and the held mask, and the queued mask once it is written
+    reload_payloads.delete();
+    reload_payloads.push_back(ZERO);
+    add_all(reload_payloads, held_set);
+    reload_checked = ~staged_mask;
+    reload_check = 1'b1;
+    reload_started = 1'b0;
+    reload_watch = 1'b1;
+    acknowledge_edge = -1;
+    commits_before = commits;
+    queued = image;
+    long_first = chance(30);
+
+    fork
+      // Reset the core, then again a few core cycles around the reload's acknowledge
+      begin
+        core_reset_pulse(long_first ? random_time(12.0, 30.0) : random_time(1.0, 6.0));
+        fork
+          wait (reload_started);
+          #100.0;
+        join_any
+        disable fork;
+        #(random_time(0.0, 5.0));
+        second_reset_armed = 1'b1;
+        second_fall_time = $realtime;
+
+        // Hold the pin low past the synchronizer's worst latency (4.55 ns), so that the reset reaches the
+        // core before the pin rises. The first-beat edge count starts at that rise.
+        core_reset_pulse(random_time(5.0, 14.0));
+      end
+
+      // Read STATUS as the reload is about to start, then write MASKn and COMMIT
+      begin
+        fork
+          wait (core_rst);
+          #20.0;
+        join_any
+        disable fork;
+        repeat (random_below(3)) @(posedge fab_clk);
+        access(1'b0, STATUS, '0, status, clean);
+        idle = clean && !status[0];
+        if (idle) begin
+          reload_idle_reads++;
+        end
+        else begin
+          wait_commit_done();
+        end
+        write_masks(1 + random_below(2));
+        queued = image;
+        add_to(reload_payloads, queued);
+        queue_watch = idle;
+        write_register(CTRL, 32'h3);
+        wait_commit_done();
+      end
+    join
+    #(random_time(20.0, 60.0));
+
+    // Place the second reset's falling pin against the acknowledge
+    if (acknowledge_edge >= 0) begin
+      if (second_fall_time < acknowledge_time) begin
+        reload_falls_before++;
+      end
+      else begin
+        reload_falls_after++;
+      end
+    end
+
+    // Expect the queued mask once COMMIT_BUSY has read 0, as a later reload sends the same payload
+    if (revision >= 1 && commits != commits_before && !commit_open && staged_mask != queued) begin
+      fail($sformatf("staged mask holds %s after the queued commit, not %s", describe(staged_mask),
+          describe(queued)));
+    end
+    reload_check = 1'b0;
+    reload_watch = 1'b0;
+    queue_watch = 1'b0;
+    second_reset_armed = 1'b0;
+  endtask
+
   // Fab reset during a commit handshake in mid-traffic
   task automatic fab_reset_during_commit();
     write_masks(1 + random_below(8));
@@ -985,6 +1264,192 @@ module tb_crossing_skew;
     #(random_time(30.0, 60.0));
   endtask
 
+  // Counter events from the bench, each at random in every core cycle, so that the three counters
+  // move apart and a snapshot mixed from two payloads is unlikely to match a held triple
+  always @(negedge core_clk) begin
+    {codeword_event, frame_event, parity_event} = 3'(next_random(event_state) >> 40);
+  end
+
+  // Every counter triple held while a snapshot scenario runs, with the last time it was held
+  localparam realtime BUSY_BOUND = 200.0;
+  localparam logic [11:0] CODEWORDS = 12'h010;
+
+  bit short_fab_reset = 1'b0;
+  bit snapshot_watch = 1'b0;
+  realtime snapshot_held[logic [95:0]];
+  int snapshot_checks = 0;
+  int mixed_snapshots = 0;
+  int stale_snapshots = 0;
+  int withdrawn_snapshots = 0;
+  int stuck_busy = 0;
+  realtime worst_busy = 0.0;
+
+  always @(negedge core_clk) begin
+    if (snapshot_watch) begin
+      snapshot_held[{u_cdc.parity_errors, u_cdc.frame_errors, u_cdc.codewords}] = $realtime;
+    end
+  end
+
+  // Count a snapshot handshake that a fab reset withdraws
+  always @(posedge fab_close) begin
+    if (snapshot_watch && snap_busy) begin
+      withdrawn_snapshots++;
+    end
+  end
+
+  function automatic logic [31:0] snapshot_request();
+    logic [31:0] data;
+    data = 32'h9;
+    data[1] = chance(30) && !commit_when_idle;
+    data[2] = chance(30);
+    return data;
+  endfunction
+
+  // SNAP right after a fab reset of 8 to 12 fab_clk cycles at a random phase, with a core reset that
+  // ends near it, and once more a few cycles later. The snapshot read once the busy bits fall must be a
+  // triple the counters held together after the last SNAP write.
+  task automatic snapshot_after_fab_reset();
+    realtime fab_fall;
+    realtime fab_rise;
+    realtime core_fall;
+    realtime core_rise;
+    realtime early_write;
+    realtime written;
+    realtime second_write;
+    realtime last_write;
+    bit early;
+    bit late_first;
+    int late_edges;
+    int gap_edges;
+    logic [31:0] requests[3];
+    logic [31:0] status;
+    logic [31:0] counts[3];
+    logic [95:0] snapshot;
+    bit clean;
+    bit counts_clean;
+
+    snapshot_held.delete();
+    snapshot_watch = 1'b1;
+    written = -1.0;
+
+    // Draw the timing, with the fab reset at a random phase
+    #(random_time(0.0, FAB_PERIOD));
+    fab_fall = $realtime + random_time(12.0, 30.0);
+    fab_rise = fab_fall + (short_fab_reset ? random_time(0.3, 7.5) : random_time(8.0 * FAB_PERIOD, 12.0 * FAB_PERIOD));
+    core_rise = random_time(fab_fall - 6.0, fab_rise + 12.0);
+    core_fall = core_rise - random_time(2.0, 40.0);
+    if (core_fall < $realtime) begin
+      core_fall = $realtime;
+    end
+    early = chance(75);
+    early_write = fab_fall - random_time(0.0, 15.0);
+    if (early_write < $realtime) begin
+      early_write = $realtime;
+    end
+    late_first = chance(20);
+    late_edges = 1 + random_below(2);
+    gap_edges = random_below(6);
+    foreach (requests[k]) begin
+      requests[k] = snapshot_request();
+    end
+
+    fork
+      begin
+        #(core_fall - $realtime);
+        core_rst_n = 1'b0;
+        #(core_rise - $realtime);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(fab_fall - $realtime);
+        fab_rst_n = 1'b0;
+        #(fab_rise - $realtime);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        // Start a snapshot that the fab reset withdraws
+        if (early) begin
+          #(early_write - $realtime);
+          write_register(CTRL, requests[0]);
+        end
+
+        // Write as soon as the fab domain leaves reset, then again a few cycles later
+        if ($realtime < fab_rise) begin
+          #(fab_rise - $realtime);
+        end
+        for (int edges = 0; edges < 4 && !fab_close; edges++) begin
+          @(posedge fab_clk);
+        end
+        wait (!fab_close);
+        if (late_first) begin
+          repeat (late_edges) @(posedge fab_clk);
+        end
+        written = $realtime;
+        write_register(CTRL, requests[1]);
+        if (!write_clean) begin
+          written = -1.0;
+        end
+        repeat (gap_edges) @(posedge fab_clk);
+        second_write = $realtime;
+        write_register(CTRL, requests[2]);
+        if (write_clean) begin
+          written = second_write;
+        end
+        last_write = $realtime;
+      end
+    join
+
+    // Wait for COMMIT_BUSY, CLEAR_BUSY and SNAP_BUSY to read 0
+    status = 32'hf;
+    while (1) begin
+      access(1'b0, STATUS, '0, status, clean);
+      if (clean && status[2:0] == 3'b000) begin
+        break;
+      end
+      if ($realtime - last_write > BUSY_BOUND) begin
+        stuck_busy++;
+        fail($sformatf("STATUS reads %b in bits 2 to 0 %0.3f ns after the last write", status[2:0],
+            $realtime - last_write));
+        break;
+      end
+    end
+    if ($realtime - last_write > worst_busy) begin
+      worst_busy = $realtime - last_write;
+    end
+
+    // Read the snapshot and look it up among the triples held
+    if (clean && status[2:0] == 3'b000) begin
+      note_commit_done();
+      counts_clean = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        access(1'b0, CODEWORDS + 12'(4 * k), '0, counts[k], clean);
+        counts_clean &= clean;
+      end
+      snapshot = {counts[2], counts[1], counts[0]};
+      if (!counts_clean) begin
+        fail("a counter read was answered ERROR");
+      end
+      else if (written < 0.0) begin
+        fail("no SNAP write was answered OKAY after the fab reset");
+      end
+      else begin
+        snapshot_checks++;
+        if (!snapshot_held.exists(snapshot)) begin
+          mixed_snapshots++;
+          fail($sformatf("mixed snapshot, CODEWORDS %0d, FRAME_ERRORS %0d and PARITY_ERRORS %0d were never held together",
+              counts[0], counts[1], counts[2]));
+        end
+        else if (snapshot_held[snapshot] < written) begin
+          stale_snapshots++;
+          fail($sformatf("stale snapshot, CODEWORDS %0d, FRAME_ERRORS %0d and PARITY_ERRORS %0d were last held %0.3f ns before the SNAP write",
+              counts[0], counts[1], counts[2], written - snapshot_held[snapshot]));
+        end
+      end
+    end
+    snapshot_watch = 1'b0;
+    #(random_time(20.0, 50.0));
+  endtask
+
   // Count a fab reset that meets a core waiting for its reload
   always @(posedge fab_close) begin
     if (held_rule && (after_reset || core_rst)) begin
@@ -996,8 +1461,9 @@ module tb_crossing_skew;
   int scenarios = 400;
   int failed_scenarios = 0;
   int scenario_errors = 0;
-  string kind_names[6] = '{"core reset alone", "commit near a core reset", "fab reset during the reload",
-                           "commit after a fab reset", "fab reset during a commit", "core reset at an acknowledge"};
+  string kind_names[8] = '{"core reset alone", "commit near a core reset", "fab reset during the reload",
+                           "commit after a fab reset", "fab reset during a commit", "core reset at an acknowledge",
+                           "core reset at a reload acknowledge", "snapshot after a fab reset"};
 
   initial begin
     logic [31:0] config_value;
@@ -1020,6 +1486,10 @@ module tb_crossing_skew;
       commit_when_idle = 1'b1;
       $display("crossing_skew: every COMMIT waits for STATUS.COMMIT_BUSY to read 0");
     end
+    if ($test$plusargs("short_fab_reset")) begin
+      short_fab_reset = 1'b1;
+      $display("crossing_skew: fab reset pulses of 0.3 to 7.5 ns in '%s', under the 8 cycles allowed", kind_names[7]);
+    end
     if ($test$plusargs("break")) begin
       break_check = 1'b1;
       $display("crossing_skew: broken reference selected, this run must fail");
@@ -1028,6 +1498,8 @@ module tb_crossing_skew;
     source_state = start_state(2);
     channel_state = start_state(3);
     payload_state = start_state(4);
+    event_state = start_state(5);
+    snapshot_state = start_state(6);
     $display("crossing_skew: seed %0d, %0d scenarios, crossing skew %s", seed, scenarios, SKEW ? "on" : "off");
 
     // Start the clocks at random phases and power up with both resets
@@ -1046,7 +1518,7 @@ module tb_crossing_skew;
 
     // Take the revision from CONFIG
     access(1'b0, CONFIG, '0, config_value, clean);
-    if (!clean || (config_value[31:16] != 16'd0 && config_value[31:16] != 16'd1)) begin
+    if (!clean || config_value[31:16] > 16'd2) begin
       $fatal(1, "crossing_skew: CONFIG reads %h, no known revision", config_value);
     end
     revision = int'(config_value[31:16]);
@@ -1056,7 +1528,7 @@ module tb_crossing_skew;
     for (scenario = 1; scenario <= scenarios; scenario++) begin
       errors_before = errors;
       first_error = "";
-      kind = random_below(6);
+      kind = random_below(8);
       kind_counts[kind]++;
       scenario_name = kind_names[kind];
       case (kind)
@@ -1065,7 +1537,9 @@ module tb_crossing_skew;
         2: fab_reset_during_reload();
         3: commit_after_fab_reset();
         4: fab_reset_during_commit();
-        default: core_reset_at_acknowledge();
+        5: core_reset_at_acknowledge();
+        6: core_reset_at_reload_acknowledge();
+        default: snapshot_after_fab_reset();
       endcase
       settle();
       scenario_errors += errors - errors_before;
@@ -1086,21 +1560,37 @@ module tb_crossing_skew;
     if (first_beats == 0 || loaded_checks == 0 || staged_changes == 0) begin
       fail("no first beat, channel load or staged mask change was checked");
     end
-    if (revision == 1 && (held_first_beats == 0 || timed_first_beats == 0 || waiting_fab_resets == 0)) begin
+    if (revision >= 1 && (held_first_beats == 0 || timed_first_beats == 0 || waiting_fab_resets == 0)) begin
       fail("no first beat after a reload, or no fab reset met a core waiting for its reload");
     end
     if (first_cycle_commits == 0 && !commit_when_idle) begin
       fail("no COMMIT came in the first fab_clk cycle after a fab reset");
     end
+    if (snapshot_checks == 0 || withdrawn_snapshots == 0) begin
+      fail("no snapshot was checked after a fab reset, or no fab reset withdrew a snapshot");
+    end
+    if (revision >= 1 && (reload_idle_reads == 0 || reload_falls_before == 0 || reload_falls_after == 0
+        || reload_resets_after == 0 || (reload_queued_commits == 0 && !commit_when_idle))) begin
+      fail("no COMMIT was queued behind a reload after a STATUS read of 0, or no second reset met its acknowledge");
+    end
 
-    $display("crossing_skew: scenarios by kind: %0d, %0d, %0d, %0d, %0d, %0d", kind_counts[0], kind_counts[1],
-        kind_counts[2], kind_counts[3], kind_counts[4], kind_counts[5]);
+    $display("crossing_skew: scenarios by kind: %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d", kind_counts[0], kind_counts[1],
+        kind_counts[2], kind_counts[3], kind_counts[4], kind_counts[5], kind_counts[6], kind_counts[7]);
     $display("crossing_skew: %0d first beats checked, %0d after a reload, %0d timed (worst %0.3f ns, bound %0.3f ns)",
         first_beats, held_first_beats, timed_first_beats, worst_latency, RELOAD_BOUND + latency_allowance);
     $display("crossing_skew: %0d channel loads, %0d staged mask changes, %0d fab resets met a waiting core, %0d first-cycle commits, %0d payload races",
         loaded_checks, staged_changes, waiting_fab_resets, first_cycle_commits, payload_races);
-    $display("crossing_skew: failed scenarios by kind: %0d, %0d, %0d, %0d, %0d, %0d", kind_failures[0], kind_failures[1],
-        kind_failures[2], kind_failures[3], kind_failures[4], kind_failures[5]);
+    $display("crossing_skew: %0d STATUS reads of 0 before a reload, %0d COMMITs queued behind it, %0d second resets falling before its acknowledge and %0d after",
+        reload_idle_reads, reload_queued_commits, reload_falls_before, reload_falls_after);
+    $display("crossing_skew: second resets reaching the core %0d at or before the acknowledge, %0d 1 to 4 core edges after it, %0d later",
+        reload_resets_before, reload_resets_after, reload_resets_late);
+    $display("crossing_skew: %0d snapshots checked, %0d mixed, %0d stale, %0d with busy bits stuck, %0d withdrawn by a fab reset, %0d snapshot payload races, busy bits fell %0.3f ns after the last write at worst (bound %0.3f ns)",
+        snapshot_checks, mixed_snapshots, stale_snapshots, stuck_busy, withdrawn_snapshots, snapshot_races, worst_busy,
+        BUSY_BOUND);
+    $display("crossing_skew: %0d core resets left while a withdrawn commit could still be seen, %0d took its mask, the latest %0.3f ns after the fab reset (bound %0.3f ns)",
+        withdrawn_releases, withdrawn_taken, latest_taken, WITHDRAWN_SETTLE);
+    $display("crossing_skew: failed scenarios by kind: %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d", kind_failures[0], kind_failures[1],
+        kind_failures[2], kind_failures[3], kind_failures[4], kind_failures[5], kind_failures[6], kind_failures[7]);
     if (commit_when_idle) begin
       $display("crossing_skew: %0d commits dropped while COMMIT_BUSY stayed 1", idle_commits_dropped);
     end
