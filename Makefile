@@ -52,21 +52,41 @@ REPORTS_DIR = build/reports/s2
 else
 $(error VARIANT is empty or s2, not '$(VARIANT)')
 endif
-# Functional ECO of the chosen macro's released layout, with ECO=1: the patches in eco/ are applied to
-# a copy of the RTL and bench in the ECO's own build folder, the patched RTL is synthesized, and the
-# ECO stage takes the released final database onto that netlist. The ECO'd macro has its own sign-off
-# name, configuration and reports, and the released layout is built as before in its own folder.
+# Functional ECO of the chosen macro's layout: the patches in eco/ are applied to a copy of the RTL and
+# bench in the ECO's own build folder, the patched RTL is synthesized, and the ECO stage takes the base
+# layout's final database onto that netlist. ECO=1 is revision 1 on the released layout, and ECO=2 is
+# revision 2 on revision 1's layout. Each ECO'd macro has its own sign-off name, configuration and
+# reports, and its base layout is built as before in its own folder.
 ECO ?=
 ifneq ($(ECO),)
-BASE_DIR := build/$(SIGNOFF_NAME)
+ifeq ($(ECO),1)
+BASE_ECO :=
+BASE_SUFFIX :=
+ECO_SUFFIX := -eco
+ECO_RTL_PATCHES := eco/rtl.patch
+ECO_BENCH_PATCHES := eco/tb.patch
+ECO_PLACES := eco/scan_places.txt
+ECO_TESTS := eco/bench_tests.txt
+else ifeq ($(ECO),2)
+BASE_ECO := 1
+BASE_SUFFIX := -eco
+ECO_SUFFIX := -eco2
+ECO_RTL_PATCHES := eco/rtl.patch eco/revision2/rtl.patch
+ECO_BENCH_PATCHES := eco/tb.patch eco/revision2/tb.patch
+ECO_PLACES := eco/revision2/scan_places.txt
+ECO_TESTS := eco/revision2/bench_tests.txt
+else
+$(error ECO is empty, 1 or 2, not '$(ECO)')
+endif
+BASE_DIR := build/$(SIGNOFF_NAME)$(BASE_SUFFIX)
 BASE_SIGNOFF_NAME := $(SIGNOFF_NAME)
 BASE_RTL_LIST := $(RTL_LIST)
-SIGNOFF_NAME := $(SIGNOFF_NAME)-eco
+SIGNOFF_NAME := $(SIGNOFF_NAME)$(ECO_SUFFIX)
 RTL_LIST := build/$(SIGNOFF_NAME)/rtl/$(notdir $(RTL_LIST))
-SIGNOFF_CONFIG := signoff/$(BASE_SIGNOFF_NAME)_eco.toml
+SIGNOFF_CONFIG := signoff/$(BASE_SIGNOFF_NAME)_$(subst -,,$(ECO_SUFFIX)).toml
 SIGNOFF_DEFS := -D base=$(BASE_DIR)
-REPORTS_DIR := $(REPORTS_DIR)-eco
-GRADE_SETTINGS += ECO=1
+REPORTS_DIR := $(REPORTS_DIR)$(ECO_SUFFIX)
+GRADE_SETTINGS += ECO=$(ECO)
 endif
 
 # The build folder follows the grade and is never taken from the environment, which a make called
@@ -169,32 +189,33 @@ else
 ECO_SOURCES = $(BUILD_DIR)/sources.stamp
 $(ECO_SOURCES): FORCE
 	@mkdir -p $(BUILD_DIR)
-	@$(STAMP) $@ --list $(BASE_RTL_LIST) $(BASE_RTL_LIST) $(wildcard tb/*.sv tb/models/*.sv) eco/rtl.patch eco/tb.patch
+	@$(STAMP) $@ --list $(BASE_RTL_LIST) $(BASE_RTL_LIST) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
 
 $(RTL_LIST): $(ECO_SOURCES)
 	rm -rf $(BUILD_DIR)/rtl $(BUILD_DIR)/tb
 	mkdir -p $(BUILD_DIR)/rtl $(BUILD_DIR)/tb
 	cp rtl/*.sv $(BUILD_DIR)/rtl/
 	cp -r tb/. $(BUILD_DIR)/tb/
-	patch --no-backup-if-mismatch -d $(BUILD_DIR) -p1 < eco/rtl.patch
-	patch --no-backup-if-mismatch -d $(BUILD_DIR) -p1 < eco/tb.patch
+	for change in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
+	    patch --no-backup-if-mismatch -d $(BUILD_DIR) -p1 < $$change || exit 1; \
+	done
 	sed 's|^rtl/|$(BUILD_DIR)/rtl/|' $(BASE_RTL_LIST) > $@
 
 $(BUILD_DIR)/1_synth.stamp: $(RTL_LIST)
 
-# The released final database, built by the flow as it stands
+# The base layout's final database, built by the flow as it stands
 $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.v: FORCE
-	$(MAKE) --no-print-directory ECO= GRADE=$(GRADE) VARIANT=$(VARIANT) $@
+	$(MAKE) --no-print-directory ECO=$(BASE_ECO) GRADE=$(GRADE) VARIANT=$(VARIANT) $@
 
-# ECO stage: the patched netlist with the released scan chains and clock gates, then the released
+# ECO stage: the patched netlist with the base layout's scan chains and clock gates, then the base
 # database taken onto it
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.odb FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.def $(BASE_DIR)/6_final.v flow/eco.tcl scripts/eco_netlist.py \
-	    eco/scan_places.txt $(ECO_NETLIST_SCRIPT) flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) \
+	    $(ECO_PLACES) $(ECO_NETLIST_SCRIPT) flow/measures.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) \
 	    --text "$(LAYOUT_RUN)" --text "$(GRADE_SETTINGS)"
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
-	python3 scripts/eco_netlist.py $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.v --places eco/scan_places.txt \
+	python3 scripts/eco_netlist.py $(BUILD_DIR)/1_synth.v $(BASE_DIR)/6_final.v --places $(ECO_PLACES) \
 	    -o $(BUILD_DIR)/eco_netlist.v 2>&1 | tee $(BUILD_DIR)/eco_netlist.log
 	ECO_BASE_DIR=$(BASE_DIR) ECO_NETLIST=$(BUILD_DIR)/eco_netlist.v ECO_NETLIST_SCRIPT=$(ECO_NETLIST_SCRIPT) \
 	    $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
@@ -266,7 +287,7 @@ check-views: views
 .PHONY: lef-pins
 ifneq ($(ECO),)
 lef-pins: $(BUILD_DIR)/views/$(DESIGN_NAME).lef
-	$(MAKE) --no-print-directory ECO= GRADE=$(GRADE) VARIANT=$(VARIANT) $(BASE_DIR)/views/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory ECO=$(BASE_ECO) GRADE=$(GRADE) VARIANT=$(VARIANT) $(BASE_DIR)/views/$(DESIGN_NAME).lef
 	python3 scripts/compare_lef_pins.py $(BASE_DIR)/views/$(DESIGN_NAME).lef $<
 else ifeq ($(VARIANT),s2)
 lef-pins: $(BUILD_DIR)/views/$(DESIGN_NAME).lef
@@ -372,8 +393,8 @@ else
 # The ECO places no released cell again, so the placement's floorplan check stays with the release
 TARGET_SCRIPTS = clock-report metric-loop unannotated-nets slvt-share clock-gating ir-paths check-views equiv-final scan-shift lef-pins
 ECO_DESIGN = $(BUILD_DIR)/design.json
-$(ECO_DESIGN): $(RTL_LIST) $(DESIGN_JSON) eco/bench_tests.txt scripts/eco_design.py
-	python3 scripts/eco_design.py $(DESIGN_JSON) $(BUILD_DIR) --tests eco/bench_tests.txt -o $@
+$(ECO_DESIGN): $(RTL_LIST) $(DESIGN_JSON) $(ECO_TESTS) scripts/eco_design.py
+	python3 scripts/eco_design.py $(DESIGN_JSON) $(BUILD_DIR) $(addprefix --tests ,$(ECO_TESTS)) -o $@
 endif
 signoff: $(BUILD_DIR)/6_final.gds views python-packages $(ECO_DESIGN)
 	@failed=""; \

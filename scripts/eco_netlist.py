@@ -111,6 +111,27 @@ print(f"eco_netlist: {len(layout_flops)} scan flops and {len(scan_out_of)} chain
 synth_flops = {name: cell for name, cell in synth_cells.items() if PLAIN_FLOP.match(cell[0]) or SCAN_FLOP.match(cell[0])}
 new_flops = sorted(set(synth_flops) - set(layout_flops))
 gone_flops = sorted(set(layout_flops) - set(synth_flops))
+
+# Keep the layout's name for a register bit whose flop synthesis names by another kind, such as one
+# that lost its reset, so that the netlist update pairs it with its placed flop
+def register_bit(name):
+    return re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$", "", name)
+
+
+gone_by_bit = {}
+for name in gone_flops:
+    gone_by_bit.setdefault(register_bit(name), []).append(name)
+for name in list(new_flops):
+    match = gone_by_bit.get(register_bit(name), [])
+    if len(match) == 1:
+        layout_name = match[0]
+        synth_cells[layout_name] = synth_cells.pop(name)
+        synth_flops[layout_name] = synth_flops.pop(name)
+        synth_order[synth_order.index(name)] = layout_name
+        written_names[layout_name] = layout_written[layout_name]
+        new_flops.remove(name)
+        gone_flops.remove(layout_name)
+        print(f"eco_netlist: {name} keeps its layout name {layout_name}")
 if gone_flops:
     raise SystemExit(f"eco_netlist: {len(gone_flops)} flops of the layout are not in the patched netlist, such as {gone_flops[0]}")
 print(f"eco_netlist: {len(new_flops)} new flops: {' '.join(new_flops)}")
