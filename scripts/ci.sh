@@ -74,12 +74,12 @@ signoff_function_s2() {
     verdict "$LOGS/signoff_function_s2.out"
 }
 
-# The ECO's patched bench on its patched RTL: signoff_function_eco CONFIG ECO_FOLDER MAKE_ARGS...
+# An ECO's patched bench on its patched RTL: signoff_function_eco REVISION CONFIG ECO_FOLDER MAKE_ARGS...
 signoff_function_eco() {
-    local config=$1 folder=$2 name
-    shift 2
+    local revision=$1 config=$2 folder=$3 name
+    shift 3
     name=$(basename "$folder")
-    make ECO=1 "$@" "$folder/design.json" || return 1
+    make ECO="$revision" "$@" "$folder/design.json" || return 1
     signoff run "$config" -j "$LANE_CORES" -D layout="$folder" --only lock,design,bench \
         --out "build/signoff/ci_function_$name" | tee "$LOGS/signoff_function_$name.out"
     verdict "$LOGS/signoff_function_$name.out"
@@ -194,36 +194,40 @@ step lef_pins_s2 views_s2 make lef-pins VARIANT=s2
 step lef_pins_faults_s2 views_s2 OUT=build/lef_pins_faults_s2 bash tests/lef_pins_faults.sh \
     --map flow/pin_map_s2.tcl build/giau_pacd_s2/views/giau_pacd_s2.lef
 
-# The ECO of each macro: patched RTL and bench, and the ECO stage on the released final database
-step bench_eco - signoff_function_eco signoff/giau_pacd_eco.toml build/giau_pacd-eco
-step bench_eco_s2 - signoff_function_eco signoff/giau_pacd_s2_eco.toml build/giau_pacd_s2-eco VARIANT=s2
+# Revision 2 of each macro: patched RTL and bench, revision 1's ECO stage on the released final
+# database, and revision 2's on revision 1's
+step bench_eco2 - signoff_function_eco 2 signoff/giau_pacd_eco2.toml build/giau_pacd-eco2
+step bench_eco2_s2 - signoff_function_eco 2 signoff/giau_pacd_s2_eco2.toml build/giau_pacd_s2-eco2 VARIANT=s2
 step crossing_skew - sh tests/run_crossing_skew.sh
 step flow_eco flow make ECO=1 finish THREADS="$THREADS"
-step routed_eco flow_eco python3 scripts/check_routed.py build/giau_pacd-eco/reports/6_final.summary.rpt \
-    build/giau_pacd-eco/6_final.log signoff/pending giau_pacd-eco
+step flow_eco2 flow_eco make ECO=2 finish THREADS="$THREADS"
+step routed_eco2 flow_eco2 python3 scripts/check_routed.py build/giau_pacd-eco2/reports/6_final.summary.rpt \
+    build/giau_pacd-eco2/6_final.log signoff/pending giau_pacd-eco2
 step flow_eco_1g25 flow_1g25 make ECO=1 finish GRADE=1g25 THREADS="$THREADS"
-step routed_eco_1g25 flow_eco_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25-eco/reports/6_final.summary.rpt \
-    build/giau_pacd-1g25-eco/6_final.log signoff/pending giau_pacd-1g25-eco
+step flow_eco2_1g25 flow_eco_1g25 make ECO=2 finish GRADE=1g25 THREADS="$THREADS"
+step routed_eco2_1g25 flow_eco2_1g25 python3 scripts/check_routed.py build/giau_pacd-1g25-eco2/reports/6_final.summary.rpt \
+    build/giau_pacd-1g25-eco2/6_final.log signoff/pending giau_pacd-1g25-eco2
 step flow_eco_s2 flow_s2 make ECO=1 finish VARIANT=s2 THREADS="$THREADS"
-step routed_eco_s2 flow_eco_s2 python3 scripts/check_routed.py build/giau_pacd_s2-eco/reports/6_final.summary.rpt \
-    build/giau_pacd_s2-eco/6_final.log signoff/pending giau_pacd_s2-eco
+step flow_eco2_s2 flow_eco_s2 make ECO=2 finish VARIANT=s2 THREADS="$THREADS"
+step routed_eco2_s2 flow_eco2_s2 python3 scripts/check_routed.py build/giau_pacd_s2-eco2/reports/6_final.summary.rpt \
+    build/giau_pacd_s2-eco2/6_final.log signoff/pending giau_pacd_s2-eco2
 
 # Lanes, with the serial run's step times
 # Function steps: three lanes of about 660 s, the wide signoff runs after the flows
-lane function_a units_core_a units_periph bench_eco crossing_skew
+lane function_a units_core_a units_periph bench_eco2 crossing_skew
 lane function_b skid_slot_proof skid_slot_faults bench_other_size signoff_function
 lane function_c model rank_proof rank_proof_faults four_state routed_cases variant_sources \
-    pair_order_proof pair_order_faults units_core_b signoff_function_s2 bench_eco_s2
+    pair_order_proof pair_order_faults units_core_b signoff_function_s2 bench_eco2_s2
 
 # Flows, one at a time, 433 s
-lane flows flow flow_eco flow_1g25 flow_eco_1g25 flow_s2 flow_eco_s2
+lane flows flow flow_eco flow_eco2 flow_1g25 flow_eco_1g25 flow_eco2_1g25 flow_s2 flow_eco_s2 flow_eco2_s2
 
 # Checks: 1g10 then early_s2, to about 670 s; 1g25 then the derivative's rest, to about 600 s
 lane checks_a routed equivalence equivalence_final views lef_pins_faults floorplan floorplan_faults \
-    scan_shift scan_shift_faults signoff_early signoff_early_s2 routed_eco
+    scan_shift scan_shift_faults signoff_early signoff_early_s2 routed_eco2
 lane checks_b routed_1g25 equivalence_final_1g25 views_1g25 lef_pins signoff_early_1g25 \
     routed_s2 floorplan_s2 pin_map_s2 pin_map_faults equivalence_final_s2 views_s2 lef_pins_s2 lef_pins_faults_s2 \
-    routed_eco_1g25 routed_eco_s2
+    routed_eco2_1g25 routed_eco2_s2
 
 # Check the plan's names
 for name in "${steps[@]}"; do
