@@ -110,12 +110,16 @@ and the test or run that checks it. Bench runs are named by their
    * - S4
      - The AHB capture flops leave power-up with a random transfer pending.
      - moderate
-     - The capture flag is cleared while both domains are in reset. A
-       transfer issued while both domains are in reset is dropped with an
-       OKAY response, which :doc:`interface` states.
+     - Releases 1.2 and 1.3 cleared the capture flag while both domains
+       were in reset, which answered a real transfer there with OKAY (row
+       N1). From revision 2 a captured transfer is answered with ERROR at
+       once while both domains are in reset, so a random value drains in
+       the 8 ``fab_clk`` cycles that both resets must overlap at power-up.
      - gate-level runs of sign-off from random and all-ones starts (passed
-       in run 6), bench ``power_up``. The four-state simulation cannot show
-       this case, since its unknown capture flag resolves to idle.
+       in run 6), bench ``power_up``, and in revision 2 bench
+       ``reset_transfers_reload`` from random starts. The four-state simulation
+       cannot show this case, since its unknown capture flag resolves to
+       idle.
 
 Clock gating after RTL freeze
 -----------------------------
@@ -636,27 +640,113 @@ both new crossings are needed, and weighed two simpler schemes.
      - The proposal is kept, with the fixes of M1 to M3.
      - none
    * - M6
-     - Found after release 1.3 by the crossing skew bench, in releases 1.2
-       and 1.3. A core reset that starts while a commit is acknowledged
-       clears the core's acknowledge before the core has seen the request
-       fall. The fab domain then ends the handshake, and a second COMMIT
-       queued behind the first starts one ``fab_clk`` cycle later and
-       loads its payload. A core that leaves reset in the next few
-       ``core_clk`` cycles can still see the first request, take the
-       payload before every bit of it has arrived, and stage a mix of the
-       two masks, which the next first beat binds. It needs payload path
-       delays longer than the time from the load to that core edge, and
-       it shows with synchronizers that always take two edges too.
+     - A core reset that starts while a commit is acknowledged clears the
+       core's acknowledge before the core has seen the request fall. The
+       fab domain then ends the handshake, and a second COMMIT queued
+       behind the first starts one ``fab_clk`` cycle later and loads its
+       payload. A core that leaves reset in the next few ``core_clk``
+       cycles can still see the first request, take the payload before
+       every bit of it has arrived, and stage a mix of the two masks,
+       which the next first beat binds. A reload acknowledged as a second
+       core reset begins does the same with a COMMIT queued behind it,
+       even where software writes COMMIT only after STATUS.COMMIT_BUSY
+       reads 0, since the hardware starts the reload after that read. In
+       releases 1.2 and 1.3.
      - minor
-     - Open in every released macro. Software avoids it by writing COMMIT
-       only when STATUS.COMMIT_BUSY reads 0, so that no commit is queued
-       (:doc:`integration`, section Revision 1 of release 1.3). A candidate
-       fix, ``tests/cases/eco_fix_m6.patch``, starts no handshake in the
-       first ``fab_clk`` cycle after its request falls (one flop for each
-       request); it is in no macro.
-     - ``tests/run_crossing_skew.sh``: the patched RTL stages a mix in 30
-       of 24,000 scenarios of the kind "core reset at an acknowledge",
-       each bound to one codeword, a listed miss in
-       ``tests/cases/crossing_skew_misses.txt``; none when software waits
-       for COMMIT_BUSY, and none with the candidate fix. The released RTL
-       shows it in 22 scenarios
+     - Revision 2: a core reset no longer clears an acknowledge, which
+       falls only once the core sees its request fall, so no handshake
+       starts while the core still sees the last one (row N2 gives the
+       second half of the fix).
+     - ``tests/run_crossing_skew.sh``, kinds "core reset at an
+       acknowledge" and "core reset at a reload acknowledge": revision 2
+       passes all 24,000 scenarios of each run, and revision 1 stages a
+       mix in 13 and 39 of them, in every seed (run 16b)
+
+Revision 2 of release 1.4
+-------------------------
+
+Revision 2 mends row M6 and the AHB slave's answer to a transfer in a reset
+(row N1). Its first draft patch was read from the statement of work's reset
+rule, :doc:`interface` and the patch by a reviewer who had no part in it, who
+worked the cases by hand and ran them in a cycle model of the AHB slave and
+the crossing unit with random clock phases, crossing delays up to one core
+period and synchronizers that take two or three edges. The crossing skew
+bench ran the draft as well. Rows N2 to N5 come from those runs, and the
+patch and :doc:`interface` were fixed before any layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Both resets low, ``fab_rst_n`` rises while the core stays in reset,
+       and a write to MASK0 is sampled at the first or second ``fab_clk``
+       edge after the rise: the slave clears its data phase while both
+       domains are in reset and answers OKAY, and MASK0 keeps its old
+       value. A write held in a fab reset alone when a core reset begins is
+       cleared and answered OKAY the same way. In releases 1.2 and 1.3.
+     - serious
+     - The clear is gone. A transfer captured in a fab reset is held until
+       the port reopens, or answered ERROR at once while STATUS.CORE_RESET
+       shows a core reset too, so a random power-up value drains while
+       both resets are active. Both resets must overlap for 8 ``fab_clk``
+       cycles at power-up.
+     - bench ``reset_transfers_reload`` in ``eco/revision2/bench_tests.txt``,
+       whose transfer cases fail on revision 1 (run 16c)
+   * - N2
+     - With the draft's acknowledge rule alone, the core did not take the
+       payload again after a core reset that cut a handshake short. A
+       commit acknowledged just before a short core reset left the zero
+       mask staged until the reload, with no mask held yet to stop first
+       beats, and a second core reset at a reload's acknowledge waited for
+       four crossings before the next reload (first beat 27.5 ns after the
+       rise against the bound of 20.9 ns).
+     - major
+     - After a core reset the core takes the payload while it still sees
+       a commit request, acknowledged or not. The payload register holds
+       until the acknowledge falls, which needs the request to fall first.
+     - ``tests/run_crossing_skew.sh``: every timed first beat within its
+       bound, the worst 20.87 ns against 20.91 ns (run 16b). The first case
+       was worked by hand only: :doc:`interface` allows the zero mask
+       before a first commit completes, so the bench accepts it there
+   * - N3
+     - A ``fab_rst_n`` pulse that only one or two ``fab_clk`` edges sample:
+       a write sampled at the first edge after the rise sees the port still
+       open, completes OKAY and is then cleared by the reset (170 of 600
+       short pulses in the review's model). No logic can refuse a transfer
+       before the reset has passed its synchronizer.
+     - major
+     - :doc:`interface` requires ``fab_rst_n`` low for at least 8
+       ``fab_clk`` cycles, and says that a transfer sampled before the port
+       closes completes and is then cleared.
+     - the review's model only; no project test drives a reset below the
+       minimum width into the AHB slave
+   * - N4
+     - After a ``fab_rst_n`` pulse of at most three ``fab_clk`` edges, with
+       a core reset ending near it, the acknowledge of a handshake that the
+       fab reset withdrew can reach ``fab_clk`` after the next handshake of
+       its kind has started and end it. A SNAP then loads the counters
+       while the core rewrites them (12 mixed snapshots in 1,000 runs of
+       the review's model). In releases 1.2 and 1.3 too.
+     - serious
+     - The minimum width of row N3. With 4 or more edges sampling the
+       reset, the last stale acknowledge reaches ``fab_clk`` before the
+       first handshake can start again.
+     - ``tests/run_crossing_skew.sh``, kind "snapshot after a fab reset":
+       no mixed or stale snapshot in 9,164 with resets of 8 to 12
+       cycles, and 5 mixed and 14 stale in 24,000 scenarios with pulses
+       of 0.3 to 7.5 ns, a fault case that must fail (run 16b)
+   * - N5
+     - :doc:`interface` said that every transfer during a fab reset is
+       answered ERROR and that the slave answers normally from the third
+       edge after the rise. A transfer in the first two edges after the
+       fall completes normally, and a rise resolved late moves the third
+       edge to the fourth.
+     - minor
+     - The text gives both bounds with the late case.
+     - none, a text fix
