@@ -138,3 +138,14 @@ the result with the released final DEF.
 layout if it is missing, the ECO and its views, and runs the ECO's sign-off
 configuration and the target scripts on it. The release's floorplan check is
 left out, because the ECO places no released cell again.
+
+A second ECO stands on the first. ``ECO=2`` applies ``eco/revision2/`` after
+revision 1's patches, takes revision 1's final database (``ECO=1``, built if
+it is missing) as its base, and has its own build folders
+(``build/giau_pacd-eco2`` and so on) and sign-off configurations, whose
+frozen table starts from revision 1's final DEF. Its bench runs are those of
+``eco/revision2/bench_tests.txt`` alone, which hold revision 1's reload cases
+too, because sign-off allows twelve runs. Where synthesis names a register
+bit by another flop kind than the layout does (a flop that lost its reset),
+the ECO netlist keeps the layout's name, so that the netlist update pairs the
+bit with its placed flop.

@@ -658,6 +658,36 @@ passes through them (``make unannotated-nets``, ``runs/reports/``), so you
 can disregard these warnings. The hand-off SPEF of ``make views`` was not
 checked for the same list.
 
+Revision 2 of release 1.4
+-------------------------
+
+Release 1.4 revises all three macros again, by an ECO on the layouts of
+release 1.3 (:doc:`interface`, sections Fab reset alone, Power-up and
+Requests that meet). Cell names, ports, pins, clocks, SRAMs and modes are
+those of release 1.3. What changes for a chip that takes the revision is
+this.
+
+- AHB in a reset. A transfer whose address phase falls while the fab domain
+  is in reset is answered with ERROR and has no effect, whatever the core
+  reset does. Releases 1.2 and 1.3 answered such a transfer with OKAY, and
+  dropped it, while the core was in reset too.
+- Reset widths. ``fab_rst_n`` must stay low for at least 8 ``fab_clk``
+  cycles, and at power-up both resets must be low together for as long. A
+  shorter fab reset can let a transfer complete just before the port closes,
+  whose effect the reset then clears, and can let a snapshot load a mix of
+  two (:doc:`design_review`, N3 and N4). This holds for every release.
+- Handshakes over a core reset. A core reset no longer takes back an
+  acknowledge, so a commit queued behind a commit or a reload never meets a
+  core that still sees the last request, and the staged mask is always one
+  commit's whole payload (:doc:`design_review`, M6). No software rule is
+  needed. The first-beat bounds of revision 1 hold.
+- Revision register. CONFIG bits 31 to 16 read 2 (0x00022001 in
+  ``giau_pacd``, 0x00022002 in ``giau_pacd_s2``).
+- Timing views. Write the views from the revised database (``make ECO=2
+  views``, with ``GRADE`` or ``VARIANT``). The ECO adds 11 to 13 cells and
+  removes 8 or 9 on the AHB slave's data phase, the three acknowledges, the
+  reload's wait and CONFIG, and adds no flop.
+
 Estimates
 ---------
 
