@@ -67,13 +67,27 @@ echo "$tag: netlist $netlist ($(sha256sum < "$netlist" | cut -c1-12)), working i
 if (( ! final )); then
     cp "$netlist" "$work/inputs/netlist.v"
 else
-    python3 - "$netlist" "$work/inputs/netlist.v" "$design" scan_out <<'PYTHON' || {
+    python3 - "$netlist" "$work/inputs/netlist.v" "$design" scan_out "${EQUIV_RENAMES:-}" <<'PYTHON' || {
 import re
 import sys
 from collections import Counter
 
-source, target, design, port = sys.argv[1:]
+source, target, design, port, renames = sys.argv[1:]
 text = open(source).read()
+
+# Give the flops that an ECO kept under the layout's name their synthesized names, which the
+# synthesis hints pair with the RTL's registers
+if renames:
+    for line in open(renames):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            sys.exit(f"unreadable line in {renames}: {line.strip()}")
+        text, count = re.subn(r"\\" + re.escape(words[0]) + r"(\s)", lambda match: "\\" + words[1] + match.group(1), text)
+        if count != 1:
+            sys.exit(f"found {count} instances named {words[0]}, not 1")
+        print(f"equiv_final: {words[0]} takes its synthesized name {words[1]}")
 
 # Drop the port from the header
 header = re.search(r"\bmodule\s+" + re.escape(design) + r"\s*\(([^;]*?)\);", text)
