@@ -223,9 +223,16 @@ endif
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc: $(BUILD_DIR)/6_final.odb ;
 
-# Equivalence of the routed netlist and the RTL, with scan shift held off
+# Equivalence of the routed netlist and the RTL, with scan shift held off. An ECO'd netlist first gets
+# back the synthesized names of the flops that the ECO stage kept under the layout's names.
+ifeq ($(ECO),)
 equiv-final: $(BUILD_DIR)/6_final.v
 	$(EQUIV_FINAL_RUN) 2>&1 | tee $(BUILD_DIR)/equiv_final.log
+else
+equiv-final: $(BUILD_DIR)/6_final.v
+	python3 scripts/eco_renames.py $(BUILD_DIR)/1_synth.v $< -o $(BUILD_DIR)/eco_renames.txt
+	EQUIV_RENAMES=$(BUILD_DIR)/eco_renames.txt $(EQUIV_FINAL_RUN) 2>&1 | tee $(BUILD_DIR)/equiv_final.log
+endif
 
 # Picture of the routed layout, signal and clock wires without the grid
 $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
