@@ -285,3 +285,36 @@ and the reasoning.
      - 0
      - 0
      - 10,771
+   * - :doc:`r15_release_1_4`, derivative revision 2 release run (16e)
+     - 6cf4cf1
+     - 2
+     - sign-off
+     - 120,966
+     - +24.2 (sign-off)
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 18,670
+   * - :doc:`r15_release_1_4`, 1g10 revision 2 release run (16f)
+     - 6cf4cf1
+     - 1
+     - sign-off
+     - 61,655
+     - +28.9 (sign-off)
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,522
+   * - :doc:`r15_release_1_4`, 1g25 revision 2 release run (16g)
+     - 6cf4cf1
+     - 1
+     - sign-off
+     - 63,089
+     - +11.9 (sign-off)
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 10,771

@@ -85,3 +85,46 @@ giau_pacd_s2-eco,setup_slack_ns,0.024169
 giau_pacd_s2-eco,synth_cells,121787
 giau_pacd_s2-eco,timed_endpoints,67956
 giau_pacd_s2-eco,wire_length_um,1.25774e+06
+giau_pacd_s2-eco2,bench_cycles_per_codeword,1037
+giau_pacd_s2-eco2,cell_area_um2,18670.4
+giau_pacd_s2-eco2,core_area_um2,49583.1
+giau_pacd_s2-eco2,die_area_um2,51581.1
+giau_pacd_s2-eco2,die_aspect,1.6
+giau_pacd_s2-eco2,excepted_endpoints,1584
+giau_pacd_s2-eco2,exceptions,14
+giau_pacd_s2-eco2,hold_slack_ns,0.006121
+giau_pacd_s2-eco2,max_delays_ns,0.909
+giau_pacd_s2-eco2,period_ns,0.909
+giau_pacd_s2-eco2,power_mw,48.0843
+giau_pacd_s2-eco2,setup_slack_ns,0.024169
+giau_pacd_s2-eco2,synth_cells,120966
+giau_pacd_s2-eco2,timed_endpoints,67956
+giau_pacd_s2-eco2,wire_length_um,1.25785e+06
+giau_pacd-eco2,bench_cycles_per_codeword,771
+giau_pacd-eco2,cell_area_um2,10521.8
+giau_pacd-eco2,core_area_um2,37762.4
+giau_pacd-eco2,die_area_um2,39508.8
+giau_pacd-eco2,excepted_endpoints,1584
+giau_pacd-eco2,exceptions,14
+giau_pacd-eco2,hold_slack_ns,0.008843
+giau_pacd-eco2,max_delays_ns,0.909
+giau_pacd-eco2,period_ns,0.909
+giau_pacd-eco2,power_mw,37.8034
+giau_pacd-eco2,setup_slack_ns,0.028859
+giau_pacd-eco2,synth_cells,61655
+giau_pacd-eco2,timed_endpoints,50258
+giau_pacd-eco2,wire_length_um,655502
+giau_pacd-1g25-eco2,bench_cycles_per_codeword,771
+giau_pacd-1g25-eco2,cell_area_um2,10771.2
+giau_pacd-1g25-eco2,core_area_um2,37762.4
+giau_pacd-1g25-eco2,die_area_um2,39508.8
+giau_pacd-1g25-eco2,excepted_endpoints,1584
+giau_pacd-1g25-eco2,exceptions,14
+giau_pacd-1g25-eco2,hold_slack_ns,0.007774
+giau_pacd-1g25-eco2,max_delays_ns,0.8
+giau_pacd-1g25-eco2,period_ns,0.8
+giau_pacd-1g25-eco2,power_mw,41.3925
+giau_pacd-1g25-eco2,setup_slack_ns,0.011914
+giau_pacd-1g25-eco2,synth_cells,63089
+giau_pacd-1g25-eco2,timed_endpoints,50258
+giau_pacd-1g25-eco2,wire_length_um,650269
