@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Giau-PACD holds the three macros of release 1.3, each revised
+by a second functional ECO on its release 1.3 layout (revision 2, CONFIG
+bits 31 to 16 read 2). It mends two faults that releases 1.2 and 1.3 share.
+A transfer whose address phase fell while both domains were in reset was
+dropped and answered OKAY, and it is now answered ERROR with no effect in
+every order of the two resets. A core reset at a commit's or a reload's
+acknowledge could let a queued commit stage a mix of two masks (design
+review M6), and a core reset no longer takes back an acknowledge. The
+interface now requires ``fab_rst_n`` low for at least 8 ``fab_clk`` cycles,
+and both resets together as long at power-up. The design of all three is
+commit 6cf4cf1, which holds the patches, the bench run, the ECO stage of
+revision 2 and each macro's sign-off configuration. ``make ECO=2`` builds
+release 1.2's layout, revision 1 on it and revision 2 on that, and the flow
+of 6cf4cf1 still builds the layouts of releases 1.2 and 1.3 bit for bit.
+
+==================  ======================  ===================================
+Macro               Design commit           Starts from
+==================  ======================  ===================================
+giau_pacd 1g10      6cf4cf1, ``ECO=2``      release 1.3's layout (run 14c)
+giau_pacd 1g25      6cf4cf1, ``ECO=2        release 1.3's layout (run 14d)
+                    GRADE=1g25``
+giau_pacd_s2        6cf4cf1, ``ECO=2        release 1.3's layout (run 14b)
+                    VARIANT=s2``
+==================  ======================  ===================================
+
+From clean checkouts with empty build folders, on 8 threads, one sign-off
+at a time (``runs/r15_release_1_4.rst``):
+
+- ``make ECO=2 signoff VARIANT=s2 THREADS=8 SIGNOFF_ARGS="-j 4 --record"``
+  (run 16e) gave SIGNOFF PASS for ``giau_pacd_s2-eco2`` with 28 checks
+  passed and goals 14 of 14. Nine target scripts passed and the final
+  equivalence ran out of its budget; with the fix of 363eb97, which changes
+  no input of the flow or of sign-off, it passed in the same clone in 29 s.
+  122 minutes with the build.
+- ``make ECO=2 signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"`` (run 16f)
+  gave SIGNOFF PASS for ``giau_pacd-eco2`` with 28 checks passed, goals 12
+  of 12, and all 10 target scripts passed: 66 minutes with the build. The
+  clone moved to 363eb97 before the target scripts.
+- ``make ECO=2 signoff GRADE=1g25 THREADS=8 SIGNOFF_ARGS=--record`` (run
+  16g, a clean clone moved to 363eb97 before sign-off) gave SIGNOFF PASS for
+  ``giau_pacd-1g25-eco2`` with 28 checks passed, goals 12 of 12, and all 10
+  target scripts passed: 32 minutes with the build.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- Revision 2 of the AHB slave's answer in a reset and of the handshakes
+  over a core reset, with the review of its first draft (design review N1
+  to N5) and the second payload take that the review and the crossing skew
+  bench asked for.
+- ``eco/revision2/``: the RTL and bench patches, applied after revision 1's,
+  and the one bench run of revision 2, which holds revision 1's reload cases
+  too. ``make ECO=2`` builds, checks and signs off the revised macros in
+  their own build folders on revision 1's databases.
+- The crossing skew bench runs revision 2 with no listed miss, with two new
+  kinds and revision 1 as a fault copy. The candidate fix of M6 and the list
+  of known misses are gone.
+- ``make equiv-final`` on an ECO'd macro gives the flops that the ECO kept
+  under the layout's names their synthesized names first.
+- CI builds revision 2 of each macro after revision 1, checks its routing and
+  runs revision 2's bench at both sizes.
+- Documents: the interface's reset rules, first-output latency, CONFIG bits
+  1 and 0, the commit's sampling point and the frame error count.
+
+Figures of the three revised macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  =================  =================  =====================
+Figure                               1g10, run 16f      1g25, run 16g      giau_pacd_s2, run 16e
+===================================  =================  =================  =====================
+Setup slack, worst of modes, SS      +28.9 ps           +11.9 ps           +24.2 ps
+Hold slack, worst of modes, FF       +8.8 ps            +7.8 ps            +6.1 ps
+core_clk insertion delay SS / FF     330.6 / 195.2 ps   344.0 / 207.4 ps   306.3 / 189.9 ps
+core_clk skew SS / FF                30.1 / 26.8 ps     44.7 / 28.9 ps     35.4 / 21.3 ps
+Metric loop at SS                    +59.2 ps           +37.0 ps           +28.3 ps
+Static IR drop VDD / VSS             1.51% / 1.53%      1.90% / 1.49%      1.21% / 1.52%
+Workload power at SS                 37.8 mW            41.4 mW            48.1 mW
+Placed cells                         72,449             74,675             138,579
+Cells added, removed, nets rerouted  11, 9, 41          13, 8, 42          12, 9, 44
+Flops behind a clock gate            96.3%              96.3%              96.6%
+Lines, branches covered              99.6%, 99.5%       99.6%, 99.5%       98.9%, 98.9%
+Mutants caught, all and control      96.7%, 80%         96.7%, 80%         96.7%, 85%
+DRC markers, LVS                     0, clean           0, clean           0, clean
+Views against the flat design        300 values, 0 out  300 values, 0 out  300 values, 0 out
+Pins against release 1.3's abstract  0 differences      0 differences      0 differences
+===================================  =================  =================  =====================
+
+Open items and known weaknesses of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The minimum width of ``fab_rst_n`` rests on the review's cycle model and
+  on hand reasoning. No project test drives a shorter reset into the AHB
+  slave, and the crossing skew bench's fault case shows the snapshot fault
+  below it.
+- The worst first beat after a reload, under software that waits for
+  COMMIT_BUSY, came 42 ps inside the bound of 20.9 ns in the crossing skew
+  bench (run 16b).
+- Sign-off's mutant draws left the second payload take stuck at its first
+  term alive on all three macros (runs 16e to 16g). The sign-off bench does not reach that case,
+  and the crossing skew bench fails the first draft, which is that mutant,
+  in every timed run.
+- The sign-off bench holds revision 2's transfer cases and revision 1's
+  reload cases in one run with one seed.
+- The carried items of 1.3: the 1g25 grade's thin setup and IR drop,
+  typical-only SRAM views, sampled DRC, equivalence with ``scan_en`` low,
+  the locked bench's AHB task, and CI without a whole sign-off.
+
 Release 1.3
 -----------
 
@@ -114,8 +224,9 @@ Open items and known weaknesses of 1.3
 - Design review M6, found after the release by a bench that models
   synchronizer skew, is open in releases 1.2 and 1.3: a core reset that
   starts while a commit is acknowledged, with a second COMMIT queued, can
-  stage a mix of the two masks for one codeword. Software that writes
-  COMMIT only when STATUS.COMMIT_BUSY reads 0 avoids it.
+  stage a mix of the two masks for one codeword. No software rule avoids
+  it in release 1.3, where the hardware starts a reload, and release 1.4
+  mends it.
 - CI builds the ECOs through routing, but runs the whole sign-off of none
   of the macros.
 
