@@ -228,4 +228,11 @@ on the three configurations in the project tree.
 
 Run 16h, ``CI_ONLY`` with revision 2's eight new CI steps in the working
 build: 8 passed, 0 failed, revision 2's bench at both sizes in 193 and
-234 s. No whole CI trial of the release was run before it landed.
+234 s.
+
+Run 16i, a CI trial of 465f39c: a fresh clone, ``.ci/run`` with an empty
+HOME and build folder at 8 layout threads, alone on the machine. **55
+passed, 0 failed, lanes ended after 1,537 s (26 minutes)**, at a peak of
+14.5 GB of memory in use and 18 GB of clone and build folder. The three
+revision 2 final DEFs had the release runs' MD5 sums. The CI floor of 25 GB
+free stays above the clone's 18 GB.
